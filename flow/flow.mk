@@ -31,6 +31,11 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
 endef
 
+# A stage writes its database under a temporary name and renames it when
+# complete, so a database that exists is whole: keep it when a later step of
+# the same recipe (extraction, timing report) is interrupted.
+.PRECIOUS: $(DB)/%.odb
+
 .PHONY: synth floorplan place cts route final gds route-picture clock-report check-floorplan check-floorplan-fail check-flow-faults ir-estimate picture flow-clean FORCE
 FORCE:
 
