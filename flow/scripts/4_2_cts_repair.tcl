@@ -14,23 +14,16 @@ set block [ord::get_db_block]
 # design, so the step is taken from the first two buffers.
 set target [mean_clock_arrival clk fast]
 set start [mean_clock_arrival aclk fast]
-set aclk_pin [$block findBTerm aclk]
-set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
-set dbu [$block getDbUnitsPerMicron]
-set chain_location [list [expr {$aon_x1 / $dbu + 2.0}] [expr {[[$aclk_pin getBBox] yMin] / $dbu - 2.0}]]
-proc delay_aclk {count} {
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -net [get_nets [[$::aclk_pin getNet] getName]] -buffer_cell $::aclk_delay_buffer \
-      -location $::chain_location -buffer_name aclk_delay -net_name aclk_delay_net
-  }
+proc delay_aclk_and_measure {count} {
+  delay_aclk $count
   estimate_parasitics -placement
   return [mean_clock_arrival aclk fast]
 }
-set first [delay_aclk 1]
-set second [delay_aclk 1]
+set first [delay_aclk_and_measure 1]
+set second [delay_aclk_and_measure 1]
 set step [expr {$second - $first}]
 set stages [expr {min($aclk_delay_limit, max(0, round(($target - $second) / $step)))}]
-set end [delay_aclk $stages]
+set end [delay_aclk_and_measure $stages]
 incr stages 2
 puts [format "flow: aclk delayed by %d buffers of %.1f ps from %.1f to %.1f ps at the fast corner, clk mean %.1f ps" \
   $stages $step $start $end $target]

@@ -194,6 +194,95 @@ proc check_domains {} {
   }
 }
 
+proc aclk_chain {} {
+  # List the aclk delay buffers from the pin, in order
+  # Each net of the chain has one load, the next buffer.
+  set net [[[ord::get_db_block] findBTerm aclk] getNet]
+  set chain {}
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMaster] ne [[ord::get_db] findMaster $::aclk_delay_buffer]} {
+      break
+    }
+    set inst [lindex $loads 0]
+    lappend chain $inst
+    set net [output_net $inst]
+  }
+  return $chain
+}
+
+proc delay_aclk {count} {
+  # Put count more delay buffers at the aclk pin, at the chain's place
+  set block [ord::get_db_block]
+  set pin [$block findBTerm aclk]
+  set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$aon_x1 / $dbu + 2.0}] [expr {[[$pin getBBox] yMin] / $dbu - 2.0}]]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -net [get_nets [[$pin getNet] getName]] -buffer_cell $::aclk_delay_buffer \
+      -location $location -buffer_name aclk_delay -net_name aclk_delay_net
+  }
+}
+
+proc bypass_aclk_delay {count} {
+  # Take the first count delay buffers out of the chain
+  # The loads of the last one move onto the pin's net, and the buffers and
+  # their output nets are deleted.
+  set chain [aclk_chain]
+  if {$count > [llength $chain]} {
+    flow_fail "the aclk chain has [llength $chain] buffers, fewer than the $count to take out"
+  }
+  set pin_net [[[ord::get_db_block] findBTerm aclk] getNet]
+  set removed [lrange $chain 0 [expr {$count - 1}]]
+  set last_net [output_net [lindex $removed end]]
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $pin_net
+    }
+  }
+  foreach inst $removed {
+    set net [output_net $inst]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+proc pin_clock_arrival {pin corner} {
+  # The mean of the early and late rising arrival of a clock at a pin, in ps
+  # A timing update first, so that the arrivals exist
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
+  set times {}
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $key 1] eq $corner} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    flow_fail "no clock arrival at $pin at the $corner corner"
+  }
+  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
+}
+
+proc aclk_chain_step {corner} {
+  # The mean delay of one buffer of the aclk chain at a corner, in ps
+  set chain [aclk_chain]
+  if {[llength $chain] < 2} {
+    flow_fail "the aclk chain has [llength $chain] buffers, too few to measure"
+  }
+  set first [pin_clock_arrival [[lindex $chain 0] getName]/A $corner]
+  set last [pin_clock_arrival [[lindex $chain end] getName]/Y $corner]
+  return [expr {($last - $first) / [llength $chain]}]
+}
+
 proc report_late_timing {name} {
   # Write and print setup at the slow corner and hold at the fast corner
   # A session with the slow views alone reports hold at the slow corner.
