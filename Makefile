@@ -26,7 +26,7 @@ early: place
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/db/3_4_detail_place.odb --out build/signoff/early
 
 # everything that CI runs
-test: model-test bench place check-flow-faults check-floorplan check-floorplan-fail early
+test: model-test bench place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail early
 
 # full sign-off and the own checks on the final layout
 signoff: final gds netlist-checks

@@ -36,7 +36,7 @@ endef
 # the same recipe (extraction, timing report) is interrupted.
 .PRECIOUS: $(DB)/%.odb
 
-.PHONY: synth floorplan place cts route final gds route-picture clock-report check-floorplan check-floorplan-fail check-flow-faults ir-estimate picture flow-clean FORCE
+.PHONY: synth floorplan place cts route final gds route-picture clock-report correlate check-correlate-fail check-floorplan check-floorplan-fail check-flow-faults ir-estimate picture flow-clean FORCE
 FORCE:
 
 $(STAMPS)/1_synth: FORCE
@@ -165,6 +165,19 @@ ir-estimate: $(DB)/3_4_detail_place.odb
 picture: $(DB)/3_4_detail_place.odb
 	cd $(PROJECT_ROOT) && DATABASE=$< BOXES=$(REPORTS)/place_boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
 	cd $(PROJECT_ROOT) && $${PYTHON_EXE:-python3} scripts/layout_picture.py $(REPORTS)/place_boxes.txt runs/place.png
+
+# Placement estimate of the wires against the kit's extraction, per net class
+CORRELATE_DB ?= $(DB)/5_2_detail_route.odb
+correlate: $(CORRELATE_DB)
+	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) INPUT=$< CORRELATE_DIR=$(REPORTS)/correlate $(TIME) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init $(FLOW_SCRIPTS)/correlate.tcl 2>&1 | tee $(LOGS)/correlate.log
+	cd $(PROJECT_ROOT) && python3 scripts/correlate.py --extracted $(REPORTS)/correlate/extracted.spef --estimated $(REPORTS)/correlate/estimated.spef \
+	  --clock-nets $(REPORTS)/correlate/clock_nets.txt | tee $(REPORTS)/correlate/correlation.txt
+
+# The comparison must stop on a SPEF line that it cannot read
+check-correlate-fail:
+	@cd $(PROJECT_ROOT) && if python3 scripts/correlate.py --extracted tests/cases/correlate_bad.spef --estimated tests/cases/correlate_bad.spef \
+	  --clock-nets /dev/null > /dev/null 2>&1; then echo "check-correlate-fail: a bad SPEF was read"; exit 1; \
+	else echo "check-correlate-fail: the bad SPEF was refused"; fi
 
 # Picture of the routed design
 route-picture: $(DB)/5_2_detail_route.odb

@@ -38,6 +38,26 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 sta::worst_slack_cmd max
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set failures 0
+
+# Registers on port paths: the endpoints that the input ports reach and the
+# startpoints of up to five paths to each output port
+set port_registers {}
+set input_paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+set output_paths [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 5 -unique_paths_to_endpoint]
+foreach path_end $input_paths {
+  set pin [get_property $path_end endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path_end $output_paths {
+  set pin [get_property $path_end startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+puts "clock-report: [dict size $port_registers] registers on port paths"
+
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set port [get_name [get_property $clock sources]]
@@ -66,6 +86,31 @@ foreach clock [all_clocks] {
   puts [format "clock-report: %s %s %s registers %d insertion %.1f/%.1f/%.1f ps skew %.1f ps slew %.1f ps at %s (%s)" \
     $corner $mode $name [llength $times] [lindex $times 0] $mean [lindex $times end] \
     [expr {[lindex $times end] - [lindex $times 0]}] $worst_slew $worst_pin $source]
+  # Port registers' offset from the mean, against 5% of the period or
+  # 30 ps, whichever is more
+  set period [get_property $clock period]
+  set window [expr {max(0.05 * $period, 30.0)}]
+  set count 0
+  set outside 0
+  set worst_offset 0.0
+  set worst_register ""
+  dict for {pin corners} [dict get $latencies $name] {
+    set register [sta::get_full_name [$pin instance]]
+    if {![dict exists $port_registers $register]} {
+      continue
+    }
+    incr count
+    set offset [expr {[lindex [dict values $corners] 0] * 1e12 - $mean}]
+    if {abs($offset) > abs($worst_offset)} {
+      set worst_offset $offset
+      set worst_register $register
+    }
+    if {abs($offset) > $window} {
+      incr outside
+    }
+  }
+  puts [format "clock-report: %s %s %s port registers %d, %d outside +-%.1f ps of the mean, worst %+.1f ps at %s" \
+    $corner $mode $name $count $outside $window $worst_offset $worst_register]
   if {$corner eq "typical" && $worst_slew > $typical_slew_limit} {
     puts "clock-report: $name slew $worst_slew ps at $worst_pin is over $typical_slew_limit ps"
     incr failures

@@ -119,10 +119,9 @@ set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[8]}]
 if {$mode eq "flow"} {
   set_input_delay {*}$clk_outside -max 400 [get_ports {test_mode scan_en}]
   set_input_delay {*}$clk_outside -min 0 [get_ports {test_mode scan_en}]
-  # The implementation flow only: every sign-off mode holds both test
-  # controls constant (case analysis above), so no mode times a path that
-  # starts at them. Timing them here at the func period would only grow a
-  # slow buffer chain on scan_en and hold buffers against the aclk tree. The
-  # scan shift paths start at registers and stay timed for hold.
-  set_false_path -from [get_ports {test_mode scan_en}]
+  # The implementation flow only: the test controls are static in func and
+  # switch at 100 MHz in shift, where sign-off times them at 10 ns. Their setup
+  # at the func period would only grow a slow buffer chain on scan_en. Hold
+  # stays timed, so the shift paths still get hold repair.
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
