@@ -5,7 +5,7 @@ CONFIG := signoff/umbrine_rce.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test bench model-test cases early signoff clean-signoff
+.PHONY: all test bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
 
 all: test
 
@@ -21,12 +21,29 @@ cases:
 bench:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
 
+# toggle coverage of the RTL testbench, at least 85% of the RTL's bits
+toggle-coverage:
+	$(PYTHON) scripts/toggle_coverage.py
+
+# a truncated coverage file must be rejected
+toggle-coverage-fail:
+	@mkdir -p build/toggle
+	@if $(PYTHON) scripts/toggle_coverage.py --coverage tests/cases/toggle_coverage_truncated.dat > build/toggle/fail.log 2>&1; then \
+	  cat build/toggle/fail.log; echo "toggle-coverage-fail: the truncated file passed"; exit 1; \
+	fi; \
+	cat build/toggle/fail.log; \
+	if grep -q "FAIL .*not a coverage record" build/toggle/fail.log; then \
+	  echo "toggle-coverage-fail: the truncated file was rejected"; \
+	else \
+	  echo "toggle-coverage-fail: the script failed, but not on the truncated record"; exit 1; \
+	fi
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/db/3_4_detail_place.odb --out build/signoff/early
 
 # everything that CI runs
-test: model-test bench place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail early
+test: model-test bench toggle-coverage toggle-coverage-fail place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail early
 
 # full sign-off and the own checks on the final layout
 signoff: final gds netlist-checks

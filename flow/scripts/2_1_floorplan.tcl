@@ -42,16 +42,19 @@ puts [format "flow: %d cells, %d flip-flops, %.1f um2 of cells, %.1f um2 of SRAM
 report_vt_share
 
 # Size the outline
-# Core area = (cells + SRAMs) / utilization, as a strip of the given aspect
-# ratio with its long side north-south. Width snaps to the site, height to rows.
-set core_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $aspect_ratio / $row_height)}]
+# The outline was sized at the RTL freeze as a 4.5:1 strip at 52% starting
+# utilization and is held since, so that the SRAM places, the straps kept
+# clear of their pins and the port places stay as integrated.
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "flow: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um" $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+set utilization [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "flow: core %.3f x %.3f um (%.0f um2), die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height [expr {100.0 * $utilization}]]
+if {abs($utilization - $target_utilization) > 0.02} {
+  flow_fail [format "starting utilization %.1f%% is more than 2 points from the %.0f%% that the outline was sized for" \
+    [expr {100.0 * $utilization}] [expr {100.0 * $target_utilization}]]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

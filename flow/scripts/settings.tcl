@@ -4,6 +4,9 @@
 set target_utilization 0.52
 set aspect_ratio 4.5
 set core_margin 0.54
+# Core at the RTL freeze: 116,350 cells and the SRAMs at 52%, 4.5:1, snapped
+# to sites and rows
+set core_size {106.110 477.630}
 
 # Tone buffer SRAMs
 set sram_master fakeram_256x128
