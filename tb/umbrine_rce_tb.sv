@@ -1243,11 +1243,19 @@ module umbrine_rce_tb;
   task automatic test_extremes();
     int full;
     int paths;
+    int range_one;
+    int range_four;
     full = load_case("full_scale");
     paths = load_case("flat_single_path");
+    range_one = load_case("range_ltf1");
+    range_four = load_case("range_ltf4");
     bring_up();
     run_estimate(full);
     run_estimate(paths);
+
+    // Cover shifts by two after half range, and smoother flags set and cleared in one estimate
+    run_estimate(range_one);
+    run_estimate(range_four);
   endtask
 
   task automatic test_stream();

@@ -117,6 +117,49 @@ def flat_and_single_path(generator):
     return symbols, streams, 1, peaks
 
 
+def positive_full_scale(symbols, chain, streams):
+    # Drive stream (tone mod streams) alone at +2048 in I and Q after the sign strip
+    # Twelve bits clip +2048 to 2047, so only the tones of negative LTF sign reach +8192 at ingress.
+    ltf_count = model.LTF_COUNT[streams]
+    stream_of_bin = model.BIN_TONES % streams
+    for symbol in range(ltf_count):
+        polarity = model.P_VHTLTF[stream_of_bin, symbol]
+        value = np.clip(polarity * model.SIGN_BY_BIN * 2048, model.SAMPLE_MIN, model.SAMPLE_MAX)
+        symbols[symbol, :, chain, 0] = value
+        symbols[symbol, :, chain, 1] = value
+
+
+def echo_and_full_scale(streams, echo_taps, full_scale):
+    # Give chains 2 and 3 a direct path and an echo of 0.9 with I and Q aligned
+    # The echo delay and the level put one stage's butterfly differences past half range,
+    # so the next stage shifts by two. An echo of 0.8 no longer reaches it.
+    gain = (1 + 1j) / 2
+    paths = [(0.0, gain), (echo_taps * TAP_NS, 0.9 * gain)]
+    channels = [[paths] * streams + [[]] * (4 - streams) for _ in range(4)]
+    symbols = channel.sounding(channels, streams, full_scale)
+    peaks = np.full((4, 4), NO_PEAK, dtype=np.int64)
+    peaks[2:, :streams] = 0
+
+    # Overwrite chains 0 and 1 so that the smoother's quarter-range flags are set
+    for chain in (0, 1):
+        positive_full_scale(symbols, chain, streams)
+    return symbols, peaks
+
+
+def range_ltf1(generator):
+    streams = 1
+    symbols, peaks = echo_and_full_scale(streams, 14, 2047 / 1.42)
+    peaks[:2, 0] = 0
+    return symbols, streams, 2, peaks
+
+
+def range_ltf4(generator):
+    # Stream 0 has no cyclic shift to remove and cannot pass 8191 at N_LTF 4
+    streams = 4
+    symbols, peaks = echo_and_full_scale(streams, 30, 2047 / 1.42 / 4)
+    return symbols, streams, 0, peaks
+
+
 CASES = {
     "workload": (workload, 101, "four streams, N_LTF 4, five-tone window, multipath per chain and stream"),
     "ltf1_three_tone": (ltf1_three_tone, 102, "one stream, N_LTF 1, three-tone window, multipath per chain"),
@@ -127,6 +170,20 @@ CASES = {
     "full_scale": (full_scale, 105, "two streams, N_LTF 2, five-tone window, flat full-scale input with aligned signs"),
     "flat_single_path": (flat_and_single_path, 106,
                          "one stream, N_LTF 1, three-tone window, flat channel and single paths at 8, 24, 64 taps"),
+    "range_ltf1": (range_ltf1, 107,
+                   "one stream, N_LTF 1, five-tone window, positive full scale on chains 0 and 1, "
+                   "a direct path and a 0.9 echo 14 taps later on chains 2 and 3"),
+    "range_ltf4": (range_ltf4, 108,
+                   "four streams, N_LTF 4, bypass, each stream alone on every fourth tone at positive "
+                   "full scale on chains 0 and 1, a direct path and a 0.9 echo 30 taps later on chains 2 and 3"),
+}
+
+# Range flags that a case must set, as (chain, stream) lists for the smoother's
+# quarter flag and for a transform stage's half flag
+RANGE_FLAGS = {
+    "range_ltf1": {"smoother quarter": [(0, 0), (1, 0)], "stage half": [(2, 0), (3, 0)]},
+    "range_ltf4": {"smoother quarter": [(chain, stream) for chain in (0, 1) for stream in (1, 2, 3)],
+                   "stage half": [(chain, stream) for chain in (2, 3) for stream in range(4)]},
 }
 
 
@@ -194,6 +251,27 @@ def check_peaks(name, chains, peaks):
     return misses
 
 
+def check_ranges(name, chains):
+    # Report each chain's range flags and count the required ones that stayed clear
+    if name not in RANGE_FLAGS:
+        return 0
+    flags = {
+        "smoother quarter": [chain["smoother_quarter"] for chain in chains],
+        "stage half": [chain["stage_half"].any(axis=0) for chain in chains],
+    }
+    for chain, result in enumerate(chains):
+        stages = [int(stage) for stage in np.nonzero(result["stage_half"].any(axis=1))[0]]
+        print(f"{name}: chain {chain} smoother quarter {result['smoother_quarter'].astype(int).tolist()}, "
+              f"half range in stages {stages}, shifts {result['shifts'].max(axis=1).tolist()}")
+    misses = 0
+    for kind, places in RANGE_FLAGS[name].items():
+        for chain, stream in places:
+            if not flags[kind][chain][stream]:
+                print(f"{name}: {kind} flag of chain {chain} stream {stream} is not set")
+                misses += 1
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases in $readmemh format.")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
@@ -208,8 +286,9 @@ def main():
         symbols, streams, window, peaks = build(np.random.default_rng(seed))
         chains = write_case(output / f"{name}.hex", name, description, symbols, streams, window, peaks)
         misses += check_peaks(name, chains, peaks)
+        misses += check_ranges(name, chains)
     if misses:
-        print(f"{misses} peak positions differ from the channel definition")
+        print(f"{misses} peak positions or range flags differ from the case definition")
         return 1
     print(f"wrote {len(arguments.names)} cases to {output}")
     return 0
