@@ -10,6 +10,11 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_itera
 }
 puts "flow: [route_violations $drc_report] routing violations after detailed route"
 
+# Keep the routed layout apart from the stage's database
+# A check below that fails stops the stage without its database, and this
+# copy saves the hour of routing for a rerun of the checks.
+write_db $env(FLOW_BUILD)/db/5_2_detail_route.unchecked.odb
+
 # Check the antennas
 # The kit's technology LEF has no antenna rules, so this only confirms that
 # none apply.
