@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import struct
 import sys
 import zlib
@@ -66,17 +67,23 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="drop in percent at full scale")
     parser.add_argument("--scale", type=int, default=3, help="pixels per um")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um, for reports without setup.txt")
+    parser.add_argument("--supply", type=float, help="supply in V, for reports without setup.txt")
     options = parser.parse_args()
 
     # Read the outline and supply
-    setup = {}
-    with open(f"{options.reports}/setup.txt") as handle:
-        for line in handle:
-            key, value = line.split()
-            setup[key] = float(value)
-    options.width = setup["die_width"]
-    options.height = setup["die_height"]
-    options.supply = setup["supply"]
+    if options.die and options.supply:
+        options.width, options.height = options.die
+    else:
+        setup = {}
+        with open(f"{options.reports}/setup.txt") as handle:
+            for line in handle:
+                key, value = line.split()
+                setup[key] = float(value)
+        options.width = setup["die_width"]
+        options.height = setup["die_height"]
+        options.supply = setup["supply"]
 
     scale = options.scale
     panel_width = int(options.width * scale) + 1
@@ -115,7 +122,10 @@ def main():
             panel[row, column] = colour(drops[row, column] / full_scale)
 
         # Mark the bumps
-        for x, y, size in read_sources(f"{options.reports}/{net}.vsrc"):
+        sources = f"{options.reports}/{net}.vsrc"
+        if not os.path.exists(sources):
+            print(f"ir_maps: {net} has no source file {sources}, so no bumps are drawn")
+        for x, y, size in (read_sources(sources) if os.path.exists(sources) else []):
             half = max(1, int(size * scale / 2))
             column = int(x * scale)
             row = int((options.height - y) * scale)
