@@ -105,14 +105,16 @@ $(DB)/6_final.gds: $(DB)/6_final.odb $(PROJECT_ROOT)/scripts/merge_gds.py
 	  --allow-empty fakeram_256x128 --output $@ 2>&1 | tee $(LOGS)/6_final_gds.log
 
 # Skew, insertion delay and clock-pin slew at each corner and mode
+# The nine sessions run three at a time.
 CLOCK_CORNERS = slow typical fast
 CLOCK_MODES = func shift off
+CLOCK_JOBS ?= 3
 clock-report: $(DB)/6_final.odb
-	@cd $(PROJECT_ROOT) && status=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	  log=$(LOGS)/clock_report_$${corner}_$${mode}.log; \
-	  CORNER=$$corner MODE=$$mode DATABASE=$< SPEF=$(DB)/6_final.spef $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/clock_report.tcl > $$log 2>&1 || status=1; \
-	  grep -h "^clock-report\|flow: FAIL" $$log; \
-	done; done; exit $$status
+	@cd $(PROJECT_ROOT) && for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do echo "$$corner $$mode"; done; done | \
+	  xargs -P $(CLOCK_JOBS) -L 1 sh -c 'CORNER=$$0 MODE=$$1 DATABASE=$< SPEF=$(DB)/6_final.spef $(OPENROAD) -threads 2 -exit -no_init scripts/clock_report.tcl > $(LOGS)/clock_report_$$0_$$1.log 2>&1' ; \
+	  status=$$?; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	    grep -h "^clock-report\|flow: FAIL" $(LOGS)/clock_report_$${corner}_$${mode}.log || { echo "clock-report: $$corner $$mode printed nothing"; status=1; }; \
+	  done; done; exit $$status
 
 cts: $(DB)/4_2_cts_repair.odb
 

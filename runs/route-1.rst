@@ -58,11 +58,47 @@ within 2.46 um of a pin edge, and ``2_5_pdn`` fails if one does.
 
 The router's violation count after each of its passes ran 33,943, 5,398,
 3,610, 418, 278, 234, 204, 171, 84, 83, 53, 48, 48, 9, 9, 9 and 0. The stage
-wrote its database with every net routed and its checks passed; the timing
-of the extracted layout that the stage reports after that was still running
-when the session ended, so no routed slack is recorded here.
+wrote its database with every net routed and its checks passed, then timed
+the extracted layout. The stop came after that report, while make still held
+the recipe, and make deleted the database as an interrupted target. The
+flow now marks stage databases precious (they are renamed into place whole).
 
-What limits the timing after the tree:
+Timing of the extracted layout, from the stage's report:
+
+.. code-block:: text
+
+   flow: setup worst slack -84.5 ps, total negative slack -10589.1 ps
+   flow: hold worst slack -253.9 ps, total negative slack -23954.8 ps
+
+The extracted clock nets carry far less capacitance than the placement
+estimate gave them (the leaf driving 20 registers in the worst path: 34.1 fF
+at global route, 9.2 fF extracted; the kit's rules give an isolated M5 wire
+about 0.03 fF/um against the 0.17 fF/um of the estimate). The ``clk`` tree's
+mean at the slow corner fell from 550 ps to about 330 ps, while the
+34-buffer ``aclk`` chain, sized on the estimate, stayed at 645 ps. With
+``aclk`` about 316 ps late:
+
+* the tap outputs behind the clamps miss by 84.5 ps, since the clamp enable
+  launches on ``aclk``;
+* ``test_mode`` and ``scan_en`` into the ``aclk`` registers miss hold by up to
+  145 ps at the fast corner.
+
+Every other setup endpoint met: the ``tap_tdata`` registers, behind the
+``tap_tready`` stall logic, had 73.7 ps to spare, so the -88 ps of that path
+at ``4_2`` was the estimate's. ``5_3_eco`` now measures both means on the
+extracted layout and takes buffers out of the ``aclk`` chain (or adds them)
+before the timing repair.
+
+A second detailed route of the same global route (scripts of commit 97dc609,
+8 threads) again reached 0 violations after 115 minutes with a 22.1 GB peak,
+and then failed its constraint check: that commit had made both test controls
+false paths in the flow's mode, which left the scan-enable pins without any
+check. It wrote no database. The change was reverted in 9b3d64b, and the
+stage now writes an unchecked copy of the routed layout before its checks.
+Route-1 ends here; route-2 follows with the resynthesized netlist.
+
+What limited the timing after the tree, as read at global route (the
+extracted figures above revise the first two):
 
 * Output ports (-111 ps at global route): the clamp enable is an ``aclk``
   register, whose tree is delayed to meet ``clk`` at the fast corner and so
@@ -77,5 +113,4 @@ What limits the timing after the tree:
   sizing, the limit that sign-off holds at the typical corner.
 
 Not run in route-1: the ECO stage ``5_3_eco``, fill, the final views, the GDS
-and the whole ``signoff run``. The session ended before them. The picture
-``runs/route.png`` shows the routed database's cells (``make route-picture``).
+and the whole ``signoff run``.
