@@ -133,11 +133,31 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - `Sign-off logic checks on the clock-tree netlist <cts-logic.rst>`_
    * - route-1
      - b75b432 (scripts of 049bf22)
-     - detailed routing
-     - -111.3 (global route)
-     - -23.7 (global route)
-     - -38.9 ps (global route)
+     - detailed routing (database lost)
+     - -84.5 (extracted)
+     - -10.6 (extracted)
+     - -253.9 ps (extracted)
      - 0
      - 0 (router)
      - not recorded
      - `First clock tree and route <route-1.rst>`_
+   * - freeze-cov
+     - 9b3d64b (RTL of b75b432)
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Verification at the RTL freeze <route-2.rst>`_
+   * - place2-logic
+     - 9b3d64b
+     - placement (sign-off rtl, equiv, structure, gatesim)
+     - -17.6
+     - -0.11
+     -
+     -
+     -
+     -
+     - `Resynthesis and second route <route-2.rst>`_

@@ -1,0 +1,148 @@
+============================
+Resynthesis and second route
+============================
+
+Run route-2 builds the frozen RTL (commit b75b432) from synthesis to GDS with
+the scripts of commit 8ba53c8 in ``build/flow``: synthesis and placement with
+5 threads, the clock trees and global routing with 8, and the stages from
+detailed routing on with 13.
+
+Resynthesis
+-----------
+
+Sign-off's rtl check on the clock-tree netlist of route-1 (run cts-logic)
+found 442 smoother registers whose next states differ from the RTL. The
+netlist was right, and its names were wrong. Yosys widened small unpacked
+arrays that are written whole in every cycle (``even_identity``,
+``general_identity``, ``window_entry``, ``window_carry``, ``window_sum``) into
+one word, dropped the constant bits and named the flip-flops by the reduced
+word, so that the flip-flop named ``even_identity[0][17]`` held bit 0 of
+element 1. ``flow/synth.tcl`` now maps arrays to registers and splits every
+net into bits ahead of the coarse passes, and each flip-flop keeps its own
+name.
+
+The new netlist has 114,358 cells at the floorplan, 2,000 fewer than before.
+An outline sized from it moved the SRAMs, and ``2_5_pdn`` stopped on 1,254
+strap shapes in front of SRAM pins. The outline is now held at the frozen
+106.11 x 477.63 um core, which starts at 51.6% utilization.
+
+Run place2-logic (sign-off rtl, equiv and structure on a copy of the placed
+database) and run place2-gatesim (sign-off gatesim, the same database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - structure
+     - pass, 12 constant outputs and 35 unread inputs listed
+   * - equiv
+     - pass, with ``scan_en`` and ``test_mode`` at 0
+   * - gatesim
+     - pass, 22 items: every run from three random starts and all ones, on the
+       synthesized and the placed netlist
+   * - rtl
+     - fail: 80 of 12,652 registers' next states differ, all of ``exponent_q``
+
+``exponent_q`` in ``rce_core`` is written at ``transform_round_q * 2 +
+group``. The round counter is two bits wide and the controller runs it
+through 0 and 1 only, so for rounds 2 and 3 the index would leave the four
+entries. The comparison starts from any register values, and there the two
+descriptions part. The reduced case ``tests/cases/out_of_range_write.sh``
+shows the behaviour: with the arrays mapped first, an out-of-range write is
+ignored, as SystemVerilog says, and with the stock order Yosys wraps the index
+onto entries 0 and 1, which is what route-1's netlist did. An index that stays
+inside the array by construction (a one-bit round) removes the question, and
+is the next RTL change, with this report as its reason.
+
+Placement
+---------
+
+.. list-table:: Stage results, setup at the slow corner and hold at the fast corner, placement or global-route parasitics
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+     - Notes
+   * - 1_synth
+     - 566 s
+     -
+     -
+     - 114,358 cells, 12,434 flip-flops, SLVT 26.6%
+   * - 3_3_repair
+     - 543 s
+     - -14.4 ps / -0.07 ns (ideal clocks)
+     -
+     - 4,241 SLVT cells turned LVT; SLVT 22.0%
+   * - 3_4_detail_place
+     - 312 s
+     - -17.6 ps / -0.11 ns (ideal clocks)
+     -
+     - ``check_floorplan``: every target met, 52.3% utilization, SLVT
+       22.0% of 119,185 cells, nine chains
+   * - 4_1_cts
+     - 407 s
+     - -521.7 ps / -16.5 ns
+     - -249.6 ps / -37.4 ns
+     - before ``aclk`` is delayed; 22 tree drivers over 60 ps at the slow
+       corner after sizing
+   * - 4_2_cts_repair
+     - 1,044 s
+     - -80.3 ps / -15.1 ns
+     - -24.5 ps / -0.15 ns
+     - ``aclk`` delayed by 34 buffers to 356.3 ps at the fast corner (``clk``
+       mean 358.0 ps); 3,088 repair cells; SLVT 21.4%
+   * - 5_1_global_route
+     - 965 s
+     - -123.6 ps / -22.2 ns
+     - -23.9 ps / -0.40 ns
+     - no overflow, 24.9% of the routing resources used, 1,107,175 um
+
+Verification at the RTL freeze
+------------------------------
+
+Run freeze-cov is ``signoff run --only bench,coverage,mutants`` on the frozen
+RTL with the bench of commit 9b3d64b. Toggle coverage comes from
+``make toggle-coverage`` (Verilator, all eleven runs). Commit e8b5b6c adds two
+cases to the ``extremes`` run that reach the transform's half-range shift,
+which no run had set; a fault that shifts by one instead of two passed the
+old bench and fails the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - freeze-cov (9b3d64b)
+     - e8b5b6c
+     - Bar
+   * - Bench runs passing
+     - 11 of 11
+     - 11 of 11
+     - all
+   * - Lines
+     - 99.2%
+     - 99.6% (1,254 of 1,259)
+     - 90%
+   * - Branches
+     - 99.0%
+     - 99.4% (510 of 513)
+     - 90%
+   * - Toggles
+     - 92.0%
+     - 92.4% (25,113 of 27,184 bits)
+     - 85%
+   * - Mutants, full draw
+     - 26 of 30
+     - 26 of 30
+     - 85%
+   * - Mutants, control
+     - 19 of 20
+     - 19 of 20
+     - 70%
+
+The five survivors and the reason that none changes a port value are in the
+plan (Verification, Mutants). The smoother's half-range flag and the branch
+that sets it cannot be reached by any input; the plan's block floating point
+section derives the bound.
