@@ -146,3 +146,57 @@ The five survivors and the reason that none changes a port value are in the
 plan (Verification, Mutants). The smoother's half-range flag and the branch
 that sets it cannot be reached by any input; the plan's block floating point
 section derives the bound.
+
+Routing and the ECO
+-------------------
+
+.. list-table:: Stage results on the extracted layout, setup at the slow corner and hold at any corner
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+     - Notes
+   * - 5_2_detail_route
+     - 4,486 s (61 min in the router, 13 threads)
+     - -64.5 ps / -8.47 ns
+     - -224.5 ps / -12.6 ns
+     - 0 routing violations; 911,833 um of wire, 1,243,257 vias; 22.7 GB
+       peak
+   * - 5_3_eco
+     - 351 s
+     - +10.7 ps / 0
+     - -126.4 ps / -8.09 ns
+     - 34 ``aclk`` chain buffers swapped to SLVT; no wire changed
+   * - 5_4_fill
+     - 560 s
+     -
+     -
+     - 744,306 fillers
+   * - 6_final
+     - 607 s
+     - +10.7 ps / 0
+     - -126.4 ps / -8.09 ns
+     - final views, SPEF; GDS of 227 cells, the SRAM cell empty (the kit has
+       no SRAM layout)
+
+The router's count after each pass ran 31,797, 5,048, 3,427, 408, 250, 244,
+183, 155, 123, 45, 38, 37, 37, 8, 1 and 0.
+
+On the extracted layout the ``clk`` mean at the fast corner is 179.8 ps
+against 342.8 ps for ``aclk`` (301.9 and 602.7 ps at the slow corner), as in
+route-1. The only setup misses were the tap outputs behind the clamps
+(-64.5 ps). ``5_3_eco`` first took 18 buffers out of the ``aclk`` chain,
+global-routed the changed nets and ran the detailed router again in the same
+session. The router, on this database read back from disk, counted 1.6 million
+and then 2.6 million markers within its first pass, and the stage was
+stopped. The stage now changes no wire: it swaps the chain buffers to the
+SLVT cell of the same footprint and pins. One swap moves ``aclk`` by 1.0 ps at
+the fast corner, so all 34 were swapped, which brought ``aclk`` to 316.6 ps at
+the fast and 511.7 ps at the slow corner. That closes setup (+10.7 ps), and
+leaves hold into the ``aclk`` registers at -105.9 ps at the fast corner
+(-126.4 ps over all corners), from ``rst_n`` and the ``clk`` registers into
+the controller, and -24.9 ps on ``clk`` (the ingress sample registers). These
+need delay cells and wires, or a shorter ``aclk`` chain, which the next pass
+must route.
