@@ -24,11 +24,12 @@ STAGE_COMMON = $(FLOW_SCRIPTS)/scan.tcl $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRI
 STAGES = 2_1_floorplan 2_2_macros 2_3_domains 2_4_taps 2_5_pdn 2_6_pins 3_1_global_place 3_2_scan 3_3_repair 3_4_detail_place
 
 # Write a stamp only when the content of its inputs changes
-# Only the hashes are kept, so that a build folder can be moved.
+# Only the hashes are kept, so that a build folder can be moved. Each make
+# writes its own temporary file, so that two makes in one folder do not race.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | cut -d" " -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) | cut -d" " -f1 > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "flow: inputs of $(notdir $@) changed"; fi
 endef
 
 # A stage writes its database under a temporary name and renames it when
