@@ -173,7 +173,7 @@ picture: $(DB)/3_4_detail_place.odb
 CORRELATE_DB ?= $(DB)/5_2_detail_route.odb
 correlate: $(CORRELATE_DB)
 	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) INPUT=$< CORRELATE_DIR=$(REPORTS)/correlate $(TIME) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init $(FLOW_SCRIPTS)/correlate.tcl 2>&1 | tee $(LOGS)/correlate.log
-	cd $(PROJECT_ROOT) && python3 scripts/correlate.py --extracted $(REPORTS)/correlate/extracted.spef --estimated $(REPORTS)/correlate/estimated.spef \
+	cd $(PROJECT_ROOT) && python3 scripts/correlate.py --extracted $(REPORTS)/correlate/extracted.spef --estimated $(REPORTS)/correlate/estimated_slow.spef \
 	  --clock-nets $(REPORTS)/correlate/clock_nets.txt | tee $(REPORTS)/correlate/correlation.txt
 
 # The comparison must stop on a SPEF line that it cannot read

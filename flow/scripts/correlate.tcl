@@ -16,7 +16,7 @@ set seen {}
 foreach port {clk aclk} {
   foreach pin [clock_tree_pins $port] {
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && ![dict exists $seen [get_full_name $net]]} {
+    if {[llength $net] && $net ne "NULL" && ![dict exists $seen [get_full_name $net]]} {
       dict set seen [get_full_name $net] 1
       puts $channel [get_full_name $net]
     }
@@ -28,4 +28,5 @@ puts "flow: [dict size $seen] clock-tree nets"
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/extracted.spef
 estimate_parasitics -placement -spef_file $out/estimated.spef
-puts "flow: wrote $out/extracted.spef and $out/estimated.spef"
+# The estimate writes one file per corner, named estimated_CORNER.spef
+puts "flow: wrote $out/extracted.spef and $out/estimated_slow.spef"
