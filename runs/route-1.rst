@@ -63,7 +63,10 @@ the extracted layout. The stop came after that report, while make still held
 the recipe, and make deleted the database as an interrupted target. The
 flow now marks stage databases precious (they are renamed into place whole).
 
-Timing of the extracted layout, from the stage's report:
+Timing of the extracted layout, from the stage's report. Route-2 later
+showed that these in-session figures disagree with single-corner timing of
+the written SPEF (route-2 record, timing figures of the late stages), so the
+analysis below rests on figures that are not trusted:
 
 .. code-block:: text
 

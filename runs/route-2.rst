@@ -200,3 +200,49 @@ leaves hold into the ``aclk`` registers at -105.9 ps at the fast corner
 the controller, and -24.9 ps on ``clk`` (the ingress sample registers). These
 need delay cells and wires, or a shorter ``aclk`` chain, which the next pass
 must route.
+
+Timing figures of the late stages
+---------------------------------
+
+The clock report of the final layout (``make clock-report``, the written
+SPEF read in one session per corner and mode) disagrees with the timing that
+the late stages print after ``extract_parasitics`` in their sessions, which
+load both corners:
+
+.. list-table:: Mean clock arrival at the registers, func mode
+   :header-rows: 1
+
+   * - Clock, corner
+     - 5_3_eco session
+     - Clock report, written SPEF
+   * - ``clk``, fast
+     - 179.8 ps
+     - 314.3 ps
+   * - ``clk``, slow
+     - 301.9 ps
+     - 492.3 ps
+   * - ``aclk``, fast (after the swaps)
+     - 316.6 ps
+     - 346.8 ps
+   * - ``aclk``, slow (after the swaps)
+     - 511.7 ps
+     - 562.1 ps
+
+The wire capacitance itself agrees with the placement estimate in total
+(``make correlate`` on the detailed-route database: clock nets 0.95 and
+signal nets 1.05 times the estimate), so the late stages' extracted figures,
+route-1's among them, are not trusted, and the ``aclk`` lateness that the ECO
+acted on was smaller than those sessions showed (33 ps at the fast corner and
+70 ps at the slow corner after the swaps, by the clock report). The clock
+report also reads 105.5 ps of slew at ``clkbuf_leaf_10_dom_clk/A`` at every
+corner, against the 60 ps limit at the typical corner; every other tree pin
+meets it, and every register on a port path lies within 5% of the period of
+its clock's mean.
+
+Sign-off (run signoff-1, started on commit 2222c68): lock, design, size,
+structure, bench, coverage, equiv, mutants, gatesim, crossings and grid pass;
+rtl stays open on the 80 ``exponent_q`` registers; lvs and drc fail (23 M2
+shapes of the database missing from the GDS; V1.M2.EN.2 30,300, M3.S.6
+2,368, M2.S.6 446, M9.W.5 19, V1.S.3 17, M4.S.2 2 and M2.S.2 1 markers on 108
+of the 539 windows). Timing, clocks, power and ir had not finished when the
+session ended.
