@@ -86,9 +86,10 @@ mean at the slow corner fell from 550 ps to about 330 ps, while the
 * ``test_mode`` and ``scan_en`` into the ``aclk`` registers miss hold by up to
   145 ps at the fast corner.
 
-Every other setup endpoint met: the ``tap_tdata`` registers, behind the
-``tap_tready`` stall logic, had 73.7 ps to spare, so the -88 ps of that path
-at ``4_2`` was the estimate's. ``5_3_eco`` now measures both means on the
+Every other setup endpoint met in that session, including the
+``tap_tdata`` registers behind the ``tap_tready`` stall logic. Sign-off's
+timing of route-2 (run signoff-1) finds that path at -70 ps, so the session's
+figures were wrong there too. ``5_3_eco`` now measures both means on the
 extracted layout and takes buffers out of the ``aclk`` chain (or adds them)
 before the timing repair.
 

@@ -239,10 +239,47 @@ corner, against the 60 ps limit at the typical corner; every other tree pin
 meets it, and every register on a port path lies within 5% of the period of
 its clock's mean.
 
-Sign-off (run signoff-1, started on commit 2222c68): lock, design, size,
-structure, bench, coverage, equiv, mutants, gatesim, crossings and grid pass;
-rtl stays open on the 80 ``exponent_q`` registers; lvs and drc fail (23 M2
-shapes of the database missing from the GDS; V1.M2.EN.2 30,300, M3.S.6
-2,368, M2.S.6 446, M9.W.5 19, V1.S.3 17, M4.S.2 2 and M2.S.2 1 markers on 108
-of the 539 windows). Timing, clocks, power and ir had not finished when the
-session ended.
+Sign-off
+--------
+
+Run signoff-1 is ``signoff run --record`` on route-2, started on commit
+2222c68, with 8 jobs. Lock, design, size, structure, bench, coverage, equiv,
+mutants, gatesim, crossings, grid, macros, power, parasitics and corners pass;
+rtl stays open on the 80 ``exponent_q`` registers.
+
+Sign-off's timing, with its own extraction and one corner per session, is the
+reference, and it differs from the flow's late-stage figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Worst
+     - Path
+   * - setup, func and off, SS
+     - -70.1 ps, 218 endpoints, -8.87 ns
+     - ``tap_tready`` to the ``tap_tdata`` registers
+   * - output setup, func, SS
+     - -27.1 ps, 81 endpoints
+     - ``dom_clamp_n`` (``aclk``) through the clamps to ``tone_tready``
+   * - hold, every mode, FF
+     - -16.3 ps, 19 endpoints
+     - ingress ``hold_sample`` to ``sample_q`` scan input
+   * - hold, every mode, TT
+     - -2.9 ps, 1 endpoint
+     - the same path
+
+No hold miss reaches the ``aclk`` registers, so the ``aclk`` chain of
+``4_2`` was near balance and the -126 ps of the flow's sessions was theirs.
+The ``tap_tready`` stall path is the registered-ready change in the output
+unit that route-1's record first proposed, and the clamp enable into
+``tone_tready`` is the ``clk`` copy of the enable. Electrical fails on slew:
+534 pins over the 320 ps limit at SS, the worst 603 ps at ``u_output/_5396_``
+(a 259-pin net in the output unit).
+
+drc fails on 108 of the 539 windows: V1.M2.EN.2 30,300 markers, M3.S.6
+2,368, M2.S.6 446, M9.W.5 19 (M9 straps wider than 2 um), V1.S.3 17, M4.S.2 2
+and M2.S.2 1. drc and lvs both find 23 M2 shapes of the database missing from
+the GDS, all over SDFHx1 cells. The checks after these (placement, routing,
+ir, clocks, sdc, constrained, exceptions, levels, goals, faults and the
+record) had not finished when the session ended.

@@ -16,8 +16,9 @@ the controller sits on a switched supply.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | +10.7 ps by the flow's extracted timing after the ECO; sign-off timing did not finish in the session | route-2, 2222c68 |
-| Hold at every corner | slack >= 0 | -126.4 ps by the flow's extracted timing (controller registers and ingress sample registers) | route-2, 2222c68 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | -70.1 ps, 218 endpoints (`tap_tready` to the `tap_tdata` registers); -27.1 ps on `tone_tready` outputs | signoff-1 on route-2, 2222c68 |
+| Hold at every corner | slack >= 0 | -16.3 ps at FF, 19 endpoints (ingress sample registers to a scan input) | signoff-1 |
+| Slew | Liberty and SDC limits | 534 pins over 320 ps at SS, worst 603 ps on a 259-pin net in the output unit | signoff-1 |
 | Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-1 bench, 2222c68 |
 | Cells | planned 100,000 (at most 1.5 times) | 114,358 without the 8 SRAMs at the floorplan; size passes | route-2, signoff-1 |
 | SLVT share | at most 25% of cells | 22.0% after placement, 21.4% after the ECO | route-2 |
@@ -50,23 +51,27 @@ Closed:
   power regions and their grids, clock trees, routing without overflow or
   router violation, fill and the final views; the floorplan and scan check
   passes every target.
-- Sign-off size, structure, equiv, gatesim, crossings, grid, bench, coverage
-  and mutants pass on route-2.
+- Sign-off size, structure, equiv, gatesim, crossings, grid, macros, power,
+  parasitics, corners, bench, coverage and mutants pass on route-2.
 - The crossing check, the four-state power and reset simulations and the scan
   shift simulation pass on the final netlist and fail on their planted faults.
 
 Open (each stands in signoff/pending):
-- Hold: about -126 ps into the controller registers from `rst_n` and the
-  `clk` registers, and -25 ps at the ingress sample registers, by the flow's
-  timing. The ECO stage does not yet route: the detailed router, run again on
-  a database read back from disk, counted millions of markers. It now changes
-  no wire and balances `aclk` by threshold-voltage swaps alone.
+- Timing by sign-off: setup -70.1 ps from `tap_tready` through the stall
+  logic to the tap registers (a registered ready in the output unit is the
+  RTL change), -27.1 ps on `tone_tready` behind the clamps (a `clk` copy of
+  the clamp enable), hold -16.3 ps at 19 ingress endpoints, and 534 pins over
+  the slew limit around a 259-pin net in the output unit. The ECO stage does
+  not yet route: the detailed router, run again on a database read back from
+  disk, counted millions of markers, so the stage changes no wire.
 - The flow's timing after extraction, in sessions with both corners loaded,
-  disagrees with single-corner timing of the written SPEF (`clk` mean 180 ps
-  against 314 ps at the fast corner), so its extracted figures, route-1's
-  included, are not trusted; sign-off's timing is the reference.
-- Sign-off's timing, clocks, power and ir had not finished when the session
-  ended, so no `runs/signoff.csv` record exists yet.
+  disagrees with sign-off and with single-corner timing of the written SPEF
+  (`clk` mean 180 ps against 314 ps at the fast corner; hold -126 ps into the
+  controller where sign-off finds none), so its extracted figures, route-1's
+  included, are not trusted.
+- Sign-off's placement, routing, ir, clocks, sdc, constrained, exceptions,
+  levels, goals and faults checks and the record had not finished when the
+  session ended, so no `runs/signoff.csv` exists yet.
 - DRC: the grid's M1 to M2 via arrays break V1 enclosure (30,300 markers on a
   fifth of the die), the M9 straps are wider than 2 um, and the router leaves
   M2 and M3 corner-spacing markers.
