@@ -26,7 +26,7 @@ the controller sits on a switched supply.
 | Static IR drop at 1.25 times the overlap power | under 3% per rail | estimate without workload: VDD_SW 2.14%, VSS 1.80%, VDD_AON 1.23%; sign-off ir did not finish | ir-1, e416bc9 |
 | Testbench on RTL and netlists | every run passes | 11 of 11 on RTL; gatesim 22 of 22 on the synthesized and final netlists | signoff-1 |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20 | signoff-1 |
-| Coverage | lines 90%, branches 90%, toggles 85% | 99.6%, 99.4%, 92.4% | signoff-1; `make toggle-coverage`, e8b5b6c |
+| Coverage | lines 90%, branches 90%, toggles 85% | 99.6%, 99.4%, 92.4%; signoff-1 passes lines and branches | bench run tbhalf and `make toggle-coverage`, e8b5b6c |
 | Netlist against synthesis and RTL | equiv and rtl pass | equiv passes; rtl fails on 80 `exponent_q` registers (out-of-range write index) | signoff-1 |
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-2 |
 | Routing on M2 to M7 | no overflow, no router violation | no overflow (24.9% used); 0 violations after detailed routing | route-2 |
