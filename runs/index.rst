@@ -161,3 +161,23 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Resynthesis and second route <route-2.rst>`_
+   * - route-2
+     - b75b432 (scripts of 8ba53c8, ECO of 2222c68)
+     - GDS
+     - -70.1 (sign-off)
+     - -8.87 (sign-off)
+     - -16.3 ps (sign-off, FF)
+     - 0
+     - 0 (router); sign-off drc fails
+     - not recorded
+     - `Resynthesis and second route <route-2.rst>`_
+   * - signoff-1
+     - 2222c68
+     - whole sign-off on route-2 (not finished)
+     - -70.1
+     - -8.87
+     - -16.3 ps
+     - 0
+     - see record
+     -
+     - `Resynthesis and second route <route-2.rst>`_
