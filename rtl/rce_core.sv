@@ -238,7 +238,7 @@ module rce_core
   logic        transform_start;
   logic        output_start;
   logic [1:0]  smooth_round_q;
-  logic [1:0]  transform_round_q;
+  logic        transform_round_q;
   logic [1:0]  output_round_q;
   logic        process_start;
   logic        last_tap;
@@ -290,14 +290,14 @@ module rce_core
       transform_pending_q <= 1'b0;
       output_pending_q <= 1'b0;
       smooth_round_q <= '0;
-      transform_round_q <= '0;
+      transform_round_q <= 1'b0;
       output_round_q <= '0;
     end else begin
       step_start_q <= process_start || advance;
       if (process_start || advance) begin
         step_q <= step_next;
         smooth_round_q <= 2'(step_next);
-        transform_round_q <= 2'(step_next - 3'd1);
+        transform_round_q <= 1'(step_next - 3'd1);
         output_round_q <= 2'(step_next - 3'd2);
       end
       if (process_start) begin
@@ -596,7 +596,7 @@ module rce_core
   ) u_crossbar (
     .clk             (clk),
     .rst_n           (reset_n_q),
-    .round           (transform_round_q),
+    .round           ({1'b0, transform_round_q}),
     .cmd_read        (cmd_read_q),
     .cmd_read_bank   (cmd_read_bank_q),
     .cmd_write       (cmd_write_q),

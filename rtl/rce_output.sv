@@ -157,13 +157,15 @@ module rce_output
   logic [1:0] buffer_read;
   logic [2:0] buffer_count;
   logic port_free;
+  logic buffer_filled;
   logic take_buffer;
   logic take_arrival;
   logic push;
 
   assign port_free = !tap_tvalid || tap_tready;
-  assign take_buffer = port_free && (buffer_count != 3'd0) && !stop && !stopping;
-  assign take_arrival = port_free && (buffer_count == 3'd0) && arrive && !stop && !stopping;
+  assign buffer_filled = buffer_count != 3'd0;
+  assign take_buffer = port_free && buffer_filled && !stop && !stopping;
+  assign take_arrival = port_free && !buffer_filled && arrive && !stop && !stopping;
   assign push = arrive && !take_arrival && !stop && !stopping;
 
   always_ff @(posedge clk) begin
@@ -200,22 +202,30 @@ module rce_output
   end
 
   // Stream port
+  // The next port contents depend on registers only, and tap_tready just
+  // loads them, because its budget leaves too little of the cycle for more.
+  // A beat on a free port is being accepted, so the packet state follows
+  // from the port registers.
   logic [127:0] next_data;
   logic next_last;
   logic [1:0] next_chain;
   logic [1:0] packet_chain;
   logic packet_open_next;
   logic [1:0] packet_chain_next;
-  logic send_abort;
+  logic beat_waiting;
+  logic abort_waiting;
+  logic port_load;
   logic finish_stop;
   logic finish_run;
 
-  assign next_data = take_buffer ? buffer_data[buffer_read] : arrive_data;
-  assign next_last = take_buffer ? buffer_last[buffer_read] : arrive_last;
-  assign next_chain = take_buffer ? buffer_chain[buffer_read] : arrive_chain;
-  assign packet_open_next = accept ? !tap_tlast : packet_open;
-  assign packet_chain_next = accept ? tap_tuser[1:0] : packet_chain;
-  assign send_abort = (stop || stopping) && running && port_free && packet_open_next;
+  assign next_data = buffer_filled ? buffer_data[buffer_read] : arrive_data;
+  assign next_last = buffer_filled ? buffer_last[buffer_read] : arrive_last;
+  assign next_chain = buffer_filled ? buffer_chain[buffer_read] : arrive_chain;
+  assign packet_open_next = tap_tvalid ? !tap_tlast : packet_open;
+  assign packet_chain_next = tap_tvalid ? tap_tuser[1:0] : packet_chain;
+  assign beat_waiting = (buffer_filled || arrive) && !stop && !stopping;
+  assign abort_waiting = (stop || stopping) && running && packet_open_next;
+  assign port_load = port_free && (beat_waiting || abort_waiting);
   assign finish_stop = (stop || stopping) && running && port_free && !packet_open_next;
   assign finish_run = running && !reading && (outstanding == 3'd0) && !stop && !stopping;
 
@@ -225,16 +235,17 @@ module rce_output
       tap_tdata <= '0;
       tap_tlast <= 1'b0;
       tap_tuser <= '0;
-    end else if (take_buffer || take_arrival) begin
+    end else if (port_load) begin
       tap_tvalid <= 1'b1;
-      tap_tdata <= next_data;
-      tap_tlast <= next_last;
-      tap_tuser <= {1'b0, exponent[next_chain], next_chain};
-    end else if (send_abort) begin
-      tap_tvalid <= 1'b1;
-      tap_tdata <= '0;
-      tap_tlast <= 1'b1;
-      tap_tuser <= {1'b1, 16'd0, packet_chain_next};
+      if (beat_waiting) begin
+        tap_tdata <= next_data;
+        tap_tlast <= next_last;
+        tap_tuser <= {1'b0, exponent[next_chain], next_chain};
+      end else begin
+        tap_tdata <= '0;
+        tap_tlast <= 1'b1;
+        tap_tuser <= {1'b1, 16'd0, packet_chain_next};
+      end
     end else if (port_free) begin
       tap_tvalid <= 1'b0;
     end
