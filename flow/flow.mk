@@ -75,9 +75,10 @@ $(eval $(call stage_rule,3_4_detail_place,$(DB)/3_3_repair.odb))
 # Clock tree to GDS, whose stages share late.tcl as well
 LATE_COMMON = $(STAGE_COMMON) $(FLOW_SCRIPTS)/late.tcl
 
+# A stage's own helper sessions (NAME_*.tcl) count among its inputs.
 define late_stage_rule
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call content_stamp,$(FLOW_SCRIPTS)/$(1).tcl $(LATE_COMMON) $(2))
+	$$(call content_stamp,$(FLOW_SCRIPTS)/$(1).tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_*.tcl) $(LATE_COMMON) $(2))
 
 $(DB)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)

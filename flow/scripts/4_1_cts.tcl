@@ -38,6 +38,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The tree builder leaves clusters of 20 sinks on BUFx8 and each SRAM clock
 # on its gate alone, which gave 80 to 110 ps at the typical corner.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -resistance $clock_slew_resistance -capacitance $clock_slew_capacitance
 for {set pass 0} {$pass < 4} {incr pass} {
   estimate_parasitics -placement
   set drivers {}
@@ -64,6 +65,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
     break
   }
 }
+
+set_wire_rc -clock -layer $clock_wire_layer
 
 # Legalize the trees in their domains
 place_late_cells

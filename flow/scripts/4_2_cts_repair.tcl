@@ -7,12 +7,15 @@ set block [ord::get_db_block]
 
 # Delay aclk to the mean arrival of clk at the fast corner
 # The aclk tree is some 450 ps shorter than the switched tree, so a buffer
-# chain at its pin closes the gap. The chain speeds up more than the
-# wire-heavy switched tree from slow to fast, so it is matched at the fast
-# corner, where hold binds, and arrives late at the slow corner, which the
-# status paths into the controller can use. Each measurement times the whole
-# design, so the step is taken from the first two buffers.
-set target [mean_clock_arrival clk fast]
+# chain at its pin closes the gap. The chain is matched at the fast corner,
+# where hold binds. Its SLVT buffers slow down least towards the slow corner,
+# where run route-2's LVT chain arrived 169 ps after the clk mean and cost the
+# controller's outputs into the clk domain their setup. Each measurement
+# times the whole design, so the step is taken from the first two buffers.
+# The chain aims aclk_lead ahead of the clk mean. In run route-2 aclk
+# ended 17 ps late after this stage's repairs, and extraction took 44 ps off
+# the clk mean and left aclk as it was.
+set target [expr {[mean_clock_arrival clk fast] - $aclk_lead}]
 set start [mean_clock_arrival aclk fast]
 proc delay_aclk_and_measure {count} {
   delay_aclk $count
@@ -26,10 +29,10 @@ set stages [expr {min($aclk_delay_limit, max(0, round(($target - $second) / $ste
 set end [delay_aclk_and_measure $stages]
 incr stages 2
 puts [format "flow: aclk delayed by %d buffers of %.1f ps from %.1f to %.1f ps at the fast corner, clk mean %.1f ps" \
-  $stages $step $start $end $target]
+  $stages $step $start $end [expr {$target + $aclk_lead}]]
 puts [format "flow: at the slow corner aclk mean %.1f ps, clk mean %.1f ps" [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
 if {abs($target - $end) > $step} {
-  flow_fail "aclk ends [format %.1f [expr {$end - $target}]] ps from the clk mean"
+  flow_fail "aclk ends [format %.1f [expr {$end - $target}]] ps from its target"
 }
 place_late_cells
 estimate_parasitics -placement
@@ -44,14 +47,15 @@ estimate_parasitics -placement
 # Repair setup at the slow corner
 # Pins are not swapped, so that every clamp keeps its data on A and its
 # enable on B.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -max_iterations $repair_iterations
+# The margin covers what routing adds to the estimate (run route-2).
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_iterations $repair_iterations
 place_late_cells
 estimate_parasitics -placement
 
 # Repair hold at the fast corner
 # The platform bars the kit's delay cells; hold repair needs them.
 free_hold_cells
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -max_iterations $repair_iterations
 place_late_cells
 estimate_parasitics -placement
 report_vt_share

@@ -29,5 +29,5 @@ check_constraints
 
 # Write the database before extraction, which drops the router's patches
 close_stage
-extract_parasitics -ext_model_file $rcx_rules
+extract_corners $env(FLOW_BUILD)/reports/5_2_detail_route.spef
 report_late_timing 5_2_detail_route

@@ -1,62 +1,41 @@
 # Routed ECO
 
 source [file join [file dirname [info script]] late.tcl]
+
+# Choose the aclk chain swaps on extracted wires
+# Extraction drops the router's patches from the database, so the swaps are
+# chosen in a session of its own and applied to the database read here.
+set swaps $env(FLOW_BUILD)/reports/5_3_eco.swaps
+file delete -force $swaps
+if {[catch {exec env SWAPS=$swaps openroad -threads [ord::thread_count] -exit -no_init \
+    [file join $script_dir 5_3_eco_measure.tcl] >@ stdout 2>@ stderr} message]} {
+  flow_fail "the measuring session failed: $message"
+}
+if {![file exists $swaps]} {
+  flow_fail "the measuring session wrote no swaps"
+}
+
+# Swap the chain buffers
 open_late_stage
-extract_parasitics -ext_model_file $rcx_rules
-
-# Balance aclk against the extracted clk tree
-# The chain of 4_2 is sized on estimated wires, which make the clk tree far
-# slower than extracted. No wire is changed here: the detailed router, run
-# again on a database read back from disk, reported 2.6 million markers in
-# its first pass after 18 chain buffers were taken out (run route-2). The
-# chain buffers are swapped to the SLVT version of the same footprint and
-# pins instead (RVT if aclk is early), from the pin on, as many as bring aclk
-# to the clk mean at the fast corner or the chain allows.
-set clk_mean [mean_clock_arrival clk fast]
-set aclk_mean [mean_clock_arrival aclk fast]
-puts [format "flow: extracted at the fast corner aclk mean %.1f ps, clk mean %.1f ps, chain of %d buffers" \
-  $aclk_mean $clk_mean [llength [aclk_chain]]]
-puts [format "flow: at the slow corner aclk mean %.1f ps, clk mean %.1f ps" [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
-set flavour [expr {$aclk_mean > $clk_mean ? "SL" : "R"}]
-set candidates {}
-foreach inst [aclk_chain] {
-  set master [[$inst getMaster] getName]
-  set other [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $master "_$flavour"]]
-  if {$other ne "NULL" && [$other getName] ne $master} {
-    lappend candidates [list $inst [$inst getMaster] $other]
+set block [ord::get_db_block]
+set file [open $swaps]
+set count 0
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
   }
-}
-proc swap_chain {items} {
-  foreach item $items {
-    lassign $item inst original other
-    $inst swapMaster $other
+  lassign $line name master
+  set inst [$block findInst $name]
+  set other [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $other eq "NULL"} {
+    flow_fail "swap list: unknown instance or master in '$line'"
   }
+  $inst swapMaster $other
+  incr count
 }
-
-# Each measurement times the whole design, so the gain of one swap is
-# measured first and the count taken from it.
-set swapped 0
-if {[llength $candidates] && abs($aclk_mean - $clk_mean) > 1.0} {
-  set start $aclk_mean
-  swap_chain [lrange $candidates 0 0]
-  set aclk_mean [mean_clock_arrival aclk fast]
-  set gain [expr {abs($start - $aclk_mean)}]
-  set count [expr {min([llength $candidates], max(1, round(abs($start - $clk_mean) / max($gain, 0.1))))}]
-  swap_chain [lrange $candidates 1 [expr {$count - 1}]]
-  set aclk_mean [mean_clock_arrival aclk fast]
-  set swapped $count
-  puts [format "flow: one swap moves aclk by %.1f ps" $gain]
-}
-puts [format "flow: %d chain buffers swapped to %sVT, aclk mean %.1f ps at the fast corner, %.1f ps at the slow corner" \
-  $swapped $flavour $aclk_mean [mean_clock_arrival aclk slow]]
+close $file
+puts "flow: $count chain buffers swapped"
 report_vt_share
-
-# Report what is left
-# Setup and hold misses that remain need new cells and wires, which this
-# stage cannot route; they stand in the timing report.
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "flow: after the ECO setup %.1f ps, hold %.1f ps" $setup $hold]
 
 # Check the stage
 check_routed_nets
@@ -64,5 +43,4 @@ check_macros
 check_supplies cells
 check_domains
 check_constraints
-report_late_timing 5_3_eco
 close_stage

@@ -11,31 +11,14 @@ check_supplies cells
 check_domains
 check_constraints
 
-# Find the cells without signal pins
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {!$signals} {
-      lappend physical [$master getName]
-    }
-  }
-}
-
 # Write the layout and netlist views
 # Taps and fillers stay out of the netlist, since they have no logic.
 write_def $db_dir/6_final.def
-write_verilog -remove_cells $physical $db_dir/6_final.v
+write_verilog -remove_cells [physical_masters] $db_dir/6_final.v
 write_sdc -no_timestamp $db_dir/6_final.sdc
 close_stage
 
 # Extract and time the final layout
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $db_dir/6_final.spef
+extract_corners $db_dir/6_final.spef
 report_clock_tree 6_final
 report_late_timing 6_final

@@ -211,7 +211,8 @@ proc source_domain {net} {
 proc assign_new_cells {} {
   # Put every cell that the flow added into a domain
   # A buffer takes the domain of the cell that drives it. One driven by a port
-  # is always on unless everything that it reaches is switched.
+  # is always on unless everything that it reaches is switched, and a tie cell
+  # goes with its loads.
   set block [ord::get_db_block]
   set groups(PD_AON) [$block findGroup PD_AON]
   set groups(PD_SW) [$block findGroup PD_SW]
@@ -230,7 +231,10 @@ proc assign_new_cells {} {
         set input [$iterm getNet]
       }
     }
-    if {$input eq "NULL"} {
+    set reached [sink_domains [output_net $inst]]
+    if {$input eq "NULL" && [llength $reached]} {
+      set domain [expr {$reached eq "PD_SW" ? "PD_SW" : "PD_AON"}]
+    } elseif {$input eq "NULL"} {
       lassign [$inst getLocation] x y
       set domain [expr {$x >= $aon_x1 ? "PD_AON" : "PD_SW"}]
     } else {
@@ -312,4 +316,23 @@ proc restore_group {item} {
   foreach inst $members {
     $group addInst $inst
   }
+}
+
+proc physical_masters {} {
+  # Names of the masters without signal pins, such as taps and fillers
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {!$signals} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
 }

@@ -10,16 +10,22 @@ set fast_liberty_files [string map {_SS_ _FF_} $liberty_files]
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5
+# Routed clock nets of run route-2 had 1.49 times the resistance of M5 and
+# 0.95 times its capacitance. The tree is sized for slew on these.
+set clock_slew_resistance 2.87e-02
+set clock_slew_capacitance 1.63e-01
 set clock_layers M4-M7
 set clock_slew_limit 60
 set domain_gate_master ICGx5_ASAP7_75t_L
 set clock_gate_master ICGx2_ASAP7_75t_L
-set aclk_delay_buffer BUFx4f_ASAP7_75t_L
+set aclk_delay_buffer BUFx4f_ASAP7_75t_SL
 # Each size is followed by the next larger one of its kind
 set clock_driver_sizes {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L {}
   ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L {}}
 set aclk_delay_limit 60
-set hold_margin 10
+set aclk_lead 60
+set setup_margin 20
+set hold_margin 15
 set repair_iterations 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The filler placer matches each flavour's implant, so every flavour needs its fillers
@@ -229,58 +235,15 @@ proc delay_aclk {count} {
   }
 }
 
-proc bypass_aclk_delay {count} {
-  # Take the first count delay buffers out of the chain
-  # The loads of the last one move onto the pin's net, and the buffers and
-  # their output nets are deleted.
-  set chain [aclk_chain]
-  if {$count > [llength $chain]} {
-    flow_fail "the aclk chain has [llength $chain] buffers, fewer than the $count to take out"
-  }
-  set pin_net [[[ord::get_db_block] findBTerm aclk] getNet]
-  set removed [lrange $chain 0 [expr {$count - 1}]]
-  set last_net [output_net [lindex $removed end]]
-  foreach iterm [$last_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $pin_net
-    }
-  }
-  foreach inst $removed {
-    set net [output_net $inst]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-}
-
-proc pin_clock_arrival {pin corner} {
-  # The mean of the early and late rising arrival of a clock at a pin, in ps
-  # A timing update first, so that the arrivals exist
-  sta::worst_slack_cmd max
-  set vertex [lindex [[sta::find_pin $pin] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-      if {[lindex $key 1] eq $corner} {
-        lappend times $time
-      }
-    }
-  }
-  if {![llength $times]} {
-    flow_fail "no clock arrival at $pin at the $corner corner"
-  }
-  return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]]
-}
-
-proc aclk_chain_step {corner} {
-  # The mean delay of one buffer of the aclk chain at a corner, in ps
-  set chain [aclk_chain]
-  if {[llength $chain] < 2} {
-    flow_fail "the aclk chain has [llength $chain] buffers, too few to measure"
-  }
-  set first [pin_clock_arrival [[lindex $chain 0] getName]/A $corner]
-  set last [pin_clock_arrival [[lindex $chain end] getName]/Y $corner]
-  return [expr {($last - $first) / [llength $chain]}]
+proc extract_corners {spef} {
+  # Extract the routed wires and load them at both corners
+  # With two corners, extract_parasitics alone gave the clk tree too little
+  # wire delay (means of 302 and 180 ps at the slow and fast corners in run
+  # route-2, against 492 and 314 ps with its SPEF read for each corner).
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
 proc report_late_timing {name} {

@@ -64,6 +64,9 @@ proc open_stage {} {
 proc set_parasitics {} {
   # Set wire parasitics from the kit
   source $::platform_dir/setRC.tcl
+  # Estimate signal wires as extracted in run route-2, whose routed signal nets
+  # had 1.31 times the kit's estimated resistance and 1.05 times its capacitance.
+  set_wire_rc -signal -resistance 4.25e-02 -capacitance 1.82e-01
   # The kit gives M8 and M9 no resistance. These are the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10

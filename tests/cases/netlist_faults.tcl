@@ -144,21 +144,7 @@ switch $fault {
 }
 
 # Leave the taps and fillers out of the netlist, as the final netlist does
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {!$signals} {
-      lappend physical [$master getName]
-    }
-  }
-}
 write_db $::env(BAD_DATABASE)
-write_verilog -remove_cells $physical $::env(BAD_NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(BAD_NETLIST)
 puts "netlist_faults: wrote $::env(BAD_DATABASE) and $::env(BAD_NETLIST)"
 exit 0
