@@ -92,14 +92,15 @@ lassign $aon_strap aon_strap_x1 aon_strap_x2
 set aon_strap_x [expr {($aon_strap_x1 + $aon_strap_x2) / 2}]
 
 # Draw the M9 straps
-# VSS and VDD_SW alternate across the switched region at a 10.8 um pitch.
-# The always-on column takes a wide VDD_AON strap over its M7 strap, and the
+# VSS and VDD_SW alternate across the switched region at a 6 um pitch.
+# The always-on column takes a VDD_AON strap over its M7 strap, and the
 # switched pattern stops 1 um short of it, so that each bump of the east
-# column finds a strap of its own net under its pad.
-set m9_width [to_dbu 4.4]
+# column finds a strap of its own net under its pad. Every strap is 2 um wide,
+# the kit's largest M9 width (M9.W.5).
+set m9_width [to_dbu 2.0]
 set m9_spacing [to_dbu 1.0]
-set m9_pitch [to_dbu 10.8]
-set aon_m9_half [to_dbu 1.65]
+set m9_pitch [to_dbu 6.0]
+set aon_m9_half [to_dbu 1.0]
 set m9 [[ord::get_db_tech] findLayer M9]
 set m8 [[ord::get_db_tech] findLayer M8]
 foreach name {VDD_AON VDD_SW VSS} {
