@@ -2,7 +2,6 @@
 
 source [file join [file dirname [info script]] open.tcl]
 open_stage
-estimate_parasitics -placement
 
 # Give every tied pin a tie cell of its own
 # Synthesis leaves one tie cell on up to 259 buffered pins (the read ports'
@@ -11,6 +10,7 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 0.5 $library/$cell/$port
 }
+estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] late.tcl]
 
-# Choose the aclk chain swaps on extracted wires
+# Choose the swaps on extracted wires
 # Extraction drops the router's patches from the database, so the swaps are
 # chosen in a session of its own and applied to the database read here.
 set swaps $env(FLOW_BUILD)/reports/5_3_eco.swaps
@@ -15,7 +15,7 @@ if {![file exists $swaps]} {
   flow_fail "the measuring session wrote no swaps"
 }
 
-# Swap the chain buffers
+# Swap the cells
 open_late_stage
 set block [ord::get_db_block]
 set file [open $swaps]
@@ -34,8 +34,10 @@ foreach line [split [string trim [read $file]] "\n"] {
   incr count
 }
 close $file
-puts "flow: $count chain buffers swapped"
-report_vt_share
+puts "flow: $count cells swapped"
+if {[report_vt_share] > $slvt_limit} {
+  flow_fail "SLVT share is over [expr {100 * $slvt_limit}]% after the ECO"
+}
 
 # Check the stage
 check_routed_nets

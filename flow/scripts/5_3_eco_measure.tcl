@@ -1,4 +1,4 @@
-# Routed ECO, aclk chain on extracted wires
+# Routed ECO on extracted wires
 
 source [file join [file dirname [info script]] late.tcl]
 open_late_stage
@@ -48,6 +48,90 @@ if {[llength $candidates] && abs($aclk_mean - $clk_mean) > 1.0} {
 }
 puts [format "flow: %d chain buffers swapped to %sVT, aclk mean %.1f ps at the fast corner, %.1f ps at the slow corner" \
   [llength $swapped] $flavour $aclk_mean [mean_clock_arrival aclk slow]]
+
+# Swap flavours on the paths that still miss
+# A twin of another flavour has the same footprint and pins, so no wire
+# changes. Cells on setup misses become SLVT where their own hold slack
+# allows, and cells on hold misses RVT where their setup slack allows, until
+# the SLVT share reaches its limit.
+proc flavour_twin {inst flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current] || $current eq $flavour} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem$flavour]
+  return [expr {$other eq "NULL" ? "" : $other}]
+}
+
+proc worst_pin_slack {cell side} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_on_misses {side flavour floor limit} {
+  # Swap the cells along each missing path, and return the swaps
+  # Paths are read first and slacks next, since a timing query frees the
+  # paths and each swap starts a new update.
+  set other_side [expr {$side eq "max" ? "min" : "max"}]
+  set pins {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $end points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set candidates {}
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]
+        || [catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set other [flavour_twin $inst $flavour]
+    if {$other ne "" && ![dict exists $candidates $inst]} {
+      dict set candidates $inst [list $cell $other]
+    }
+  }
+  set chosen {}
+  dict for {inst item} $candidates {
+    lassign $item cell other
+    if {[worst_pin_slack $cell $other_side] >= $floor} {
+      lappend chosen [list $inst $other]
+    }
+  }
+  set swaps {}
+  foreach item $chosen {
+    lassign $item inst other
+    if {$flavour eq "SL" && [incr ::slvt_cells] > $limit} {
+      break
+    }
+    $inst swapMaster $other
+    lappend swaps $item
+  }
+  return $swaps
+}
+
+set eco_rounds 4
+set eco_hold_floor 10
+set eco_setup_floor 30
+set counts [vt_counts]
+set slvt_cells [dict get $counts SL]
+set slvt_cap [expr {int(($slvt_limit - 0.005) * [dict get $counts total])}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set setup_swaps [swap_on_misses max SL $eco_hold_floor $slvt_cap]
+  set hold_swaps [swap_on_misses min R $eco_setup_floor $slvt_cap]
+  lappend swapped {*}$setup_swaps {*}$hold_swaps
+  puts [format "flow: flavour round %d: %d cells to SLVT on setup misses, %d to RVT on hold misses, setup %.1f ps, hold %.1f ps" \
+    $round [llength $setup_swaps] [llength $hold_swaps] \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  if {![llength $setup_swaps] && ![llength $hold_swaps]} {
+    break
+  }
+}
 
 # Write the swaps for the ECO session
 set file [open $env(SWAPS).tmp w]
