@@ -137,7 +137,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 set file [open $env(SWAPS).tmp w]
 foreach item $swapped {
   lassign $item inst other
-  puts $file "[$inst getName] [$other getName]"
+  puts $file [list [$inst getName] [$other getName]]
 }
 close $file
 file rename -force $env(SWAPS).tmp $env(SWAPS)
