@@ -181,3 +181,33 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - see record
      -
      - `Resynthesis and second route <route-2.rst>`_
+   * - signoff-2
+     - 3e58d1c (route-2's final database)
+     - whole sign-off on route-2, record written
+     - -70.1
+     - -8.87
+     - -16.3 ps
+     - 0
+     - routing and drc fail (patches lost)
+     - 15,767
+     - `Third route and the whole sign-off run <route-3.rst>`_
+   * - route-3
+     - 89a7e8f (scripts of 7a417e8 to f85f25f)
+     - GDS
+     - -0.6 (sign-off)
+     - -0.001 (sign-off)
+     - -29.4 ps (sign-off, FF)
+     - 0
+     - 0 (router); sign-off routing passes
+     -
+     - `Third route and the whole sign-off run <route-3.rst>`_
+   * - signoff-3a, -3b, -3c
+     - route-3's final database
+     - sign-off checks on route-3 (``--only``)
+     - -0.6
+     - -0.001
+     - -29.4 ps
+     - 0
+     - see record
+     -
+     - `Third route and the whole sign-off run <route-3.rst>`_

@@ -10,84 +10,84 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Routed design of route-2: SRAM columns (green), switched cells (blue), always-on cells in the east column (orange)](runs/route.png)
+![Routed design of route-3: SRAM columns (green), switched cells (blue), always-on cells in the east column (orange)](runs/route.png)
 
 ## Targets and results
 
-| Target | Requirement | Measured | Run, commit |
+Route-3 is the current layout: the RTL of commit 89a7e8f through the flow of
+commits 7a417e8 to the commit that adds its record. Sign-off judged it in
+three partial runs (signoff-3a, signoff-3b and signoff-3c, each `signoff run
+--only`), since a whole run takes over two hours. The whole run signoff-2
+judged route-2, and its figures are the record in `runs/signoff.csv`.
+
+| Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | -70.1 ps, 218 endpoints (`tap_tready` to the `tap_tdata` registers); -27.1 ps on `tone_tready` outputs | signoff-1 on route-2, 2222c68 |
-| Hold at every corner | slack >= 0 | -16.3 ps at FF, 19 endpoints (ingress sample registers to a scan input) | signoff-1 |
-| Slew | Liberty and SDC limits | 534 pins over 320 ps at SS, worst 603 ps on a 259-pin net in the output unit | signoff-1 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-1 bench, 2222c68 |
-| Cells | planned 100,000 (at most 1.5 times) | 114,358 without the 8 SRAMs at the floorplan; size passes | route-2, signoff-1 |
-| SLVT share | at most 25% of cells | 22.0% after placement, 21.4% after the ECO | route-2 |
-| Outline | 4.5:1 strip at 52% starting utilization | core 106.11 x 477.63 um (die 107.19 x 478.71 um, 51,312 um2), 51.6% at the floorplan, 52.3% after placement | route-2, 190b3d6 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | estimate without workload: VDD_SW 2.14%, VSS 1.80%, VDD_AON 1.23%; sign-off ir did not finish | ir-1, e416bc9 |
-| Testbench on RTL and netlists | every run passes | 11 of 11 on RTL; gatesim 22 of 22 on the synthesized and final netlists | signoff-1 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20 | signoff-1 |
-| Coverage | lines 90%, branches 90%, toggles 85% | 99.6%, 99.4%, 92.4%; signoff-1 passes lines and branches | bench run tbhalf and `make toggle-coverage`, e8b5b6c |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv passes; rtl fails on 80 `exponent_q` registers (out-of-range write index) | signoff-1 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-2 |
-| Routing on M2 to M7 | no overflow, no router violation | no overflow (24.9% used); 0 violations after detailed routing | route-2 |
-| DRC and LVS | SIGNOFF PASS | drc fails (V1 enclosure by M2 30,300 markers, M9 width, corner spacing); lvs fails on 23 M2 shapes missing from the GDS | signoff-1 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | -0.6 ps at 2 endpoints (`tap_tready` to the enable of the tap port's clock gate); every output meets its budget | signoff-3a on route-3 |
+| Hold at every corner | slack >= 0 | -29.4 ps at FF (16 endpoints, scan inputs); -20.7 ps at SS and -19.2 ps at TT on `tone_tdata[2]` | signoff-3a on route-3 |
+| Slew | Liberty and SDC limits | 104 pins over 320 ps at SS, worst 400.5 ps; none at TT and FF | signoff-3a on route-3 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 36 pins over (87.2 ps); 6 of 517 port registers over (59.5 ps) | signoff-3a on route-3 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | bench-rtl3, 89a7e8f |
+| Cells | planned 100,000 (at most 1.5 times) | 113,600 without the 8 SRAMs at the floorplan | route-3 |
+| SLVT share | at most 25% of cells | 22.0% after placement, 21.2% after the routed ECO | route-3 |
+| Outline | 4.5:1 strip at 52% starting utilization | core 106.11 x 477.63 um (die 107.19 x 478.71 um, 51,312 um2), 51.4% at the floorplan | route-3, 190b3d6 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | 1.51% (10.6 mV), ir passes | signoff-2 on route-2 |
+| Testbench on RTL and netlists | every run passes | 15 of 15 bench items on the RTL of 89a7e8f; gatesim 22 of 22 on route-2 | bench-rtl3; signoff-2 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | bench-rtl3 |
+| Coverage | lines 90%, branches 90%, toggles 85% | coverage passes; toggles 92.4% (25,114 of 27,186 bits) | bench-rtl3; `make toggle-coverage`, 89a7e8f |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv passes; rtl open on 16 ingress registers that read a register synthesis made from a lookup (`exponent_q` no longer differs) | signoff-3a, signoff-3c |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-3 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.9%); 0 router violations; routing passes | route-3, signoff-3b |
+| DRC and LVS | SIGNOFF PASS | lvs and drc pass every judged item (drc on 108 of 539 windows) | signoff-3a, signoff-3b |
 
 ## What is closed and what is open
 
-The block is not signed off. The RTL is frozen at commit b75b432 (see the
-plan, RTL freeze). Run route-2 took the frozen RTL from a new synthesis to a
-routed, filled GDS, and run signoff-1 (`signoff run` with `--record`, every
-mode and corner, started on commit 2222c68) judged it. The figures above come
-from the runs and commits that the table names, and the run records in
-`runs/` give the details.
+The block is not signed off. The RTL is frozen at commit b75b432, with two
+later changes at 89a7e8f whose reasons come from sign-off reports (see the
+plan, RTL freeze). The figures above come from the runs that the table
+names, and the run records in `runs/` give the details.
 
 Closed:
 - Specification, interface, design review table and reference model.
 - Full RTL at LANES = 4, bit exact against the model, with a testbench of
   eleven runs, mutants and line, branch and toggle coverage above their bars.
-- Synthesis that keeps the RTL names of array registers, which answered the
-  442 smoother registers that the rtl check had flagged.
+- Synthesis that keeps the RTL names of array registers.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, clock trees, routing without overflow or
-  router violation, fill and the final views; the floorplan and scan check
-  passes every target.
-- Sign-off size, structure, equiv, gatesim, crossings, grid, macros, power,
-  parasitics, corners, bench, coverage and mutants pass on route-2.
+  router violation, a routed ECO that swaps threshold flavours without
+  touching a wire, fill and the final views.
+- Sign-off routing, drc, lvs, parasitics, corners and equiv pass on route-3; size,
+  structure, gatesim, crossings, grid, macros, power, ir, placement, sdc,
+  constrained, exceptions, bench, coverage and mutants passed on route-2
+  (signoff-2), whose netlist differs from route-3's by the two RTL changes
+  and the flow changes.
 - The crossing check, the four-state power and reset simulations and the scan
-  shift simulation pass on the final netlist and fail on their planted faults.
+  shift simulation pass on route-3's final netlist and fail on their planted
+  faults.
 
 Open (each stands in signoff/pending):
-- Timing by sign-off: setup -70.1 ps from `tap_tready` through the stall
-  logic to the tap registers (a registered ready in the output unit is the
-  RTL change), -27.1 ps on `tone_tready` behind the clamps (a `clk` copy of
-  the clamp enable), hold -16.3 ps at 19 ingress endpoints, and 534 pins over
-  the slew limit around a 259-pin net in the output unit. The ECO stage does
-  not yet route: the detailed router, run again on a database read back from
-  disk, counted millions of markers, so the stage changes no wire.
-- The flow's timing after extraction, in sessions with both corners loaded,
-  disagrees with sign-off and with single-corner timing of the written SPEF
-  (`clk` mean 180 ps against 314 ps at the fast corner; hold -126 ps into the
-  controller where sign-off finds none), so its extracted figures, route-1's
-  included, are not trusted.
-- Sign-off's placement, routing, ir, clocks, sdc, constrained, exceptions,
-  levels, goals and faults checks and the record had not finished when the
-  session ended, so no `runs/signoff.csv` exists yet.
-- DRC: the grid's M1 to M2 via arrays break V1 enclosure (30,300 markers on a
-  fifth of the die), the M9 straps are wider than 2 um, and the router leaves
-  M2 and M3 corner-spacing markers.
-- LVS: 23 M2 shapes of the database, over SDFHx1 cells, are missing from the
-  streamed GDS.
-- rtl: 80 `exponent_q` registers, whose write index can leave the array in
-  states the controller never enters; the RTL fix is a one-bit round index.
-- Clock-pin slew: one leaf net at 105.5 ps against the 60 ps limit.
+- Setup: -0.6 ps at the tap port's clock gate enable, which synthesis fed
+  from `tap_tready`. The flow's own timing after the ECO read no setup miss.
+- Hold: 16 scan-input endpoints at FF (to -29.4 ps) and `tone_tdata[2]` (to
+  -20.7 ps). Hold repair after the tree kept a 20 ps setup margin and left
+  them, and the routed ECO's flavour swaps cannot slow a path by that much.
+  A routed ECO that inserts delay cells, which needs an incremental route,
+  is the next step.
+- Slew: 104 pins over 320 ps at SS.
+- rtl: 16 ingress registers read `hold_occupied`, a register that synthesis
+  made from the bin-occupancy lookup and that has no RTL partner.
+- Clocks: 36 register clock pins over the 60 ps slew limit at TT (worst
+  87.2 ps), and 6 port registers up to 59.5 ps from the `clk` mean at SS
+  against 44.4 ps.
 - The UPF is written but not read by the flow, because OpenROAD's
   `read_upf` accepts few of its commands; the domains are made as regions and
   groups by script.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each. The smoother's half-range
   flag cannot be set by any input.
+- The whole sign-off has not run on route-3, so `runs/signoff.csv` holds
+  route-2's figures.
 - CI takes about an hour, against an aim of 20 minutes: synthesis alone takes
-  10 and the floorplan stages about 12.
+  8 minutes and placement repair about 25.
 
 ## Documents
 
