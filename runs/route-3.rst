@@ -117,8 +117,16 @@ Flow results
      - 95 cells to SLVT on setup misses and 43 to RVT on hold misses; setup
        0.0 ps, hold -52.4 ps
 
-Route-3's hold misses in the flow all start at ``scan_en``, which the
-flow's SDC leaves timed for hold and every sign-off mode holds constant.
+The flow's worst hold misses start at ``scan_en``, which the flow's SDC
+leaves timed for hold and every sign-off mode holds constant. The scan-input
+and ``tone_tdata[2]`` misses that sign-off reports (below) are in the flow's
+report too.
+
+The ECO's settings stood in ``late.tcl`` for a few minutes while 4_2 started,
+and then moved to ``5_3_eco_measure.tcl``. ``late.tcl`` is again the file
+that 4_1 read, so 4_2's stamp names a version that no stage uses, and the
+stages from detailed routing on ran with ``make -o`` on 4_2's database. A
+clean ``make`` builds every stage from the committed files.
 
 Sign-off of route-3
 -------------------
