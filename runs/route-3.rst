@@ -200,6 +200,38 @@ crossing check passes on the database and the netlist, sim-power-x,
 sim-reset-x and sim-scan pass, and each of the four ``-fail`` targets
 catches its planted fault.
 
+Clock report of route-3 (``make clock-report``, its SPEF read at one corner
+a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner (func)
+     - ``clk`` insertion min/mean/max (ps)
+     - ``clk`` skew (ps)
+     - ``aclk`` mean (ps)
+     - worst clock-pin slew
+   * - slow
+     - 429.8 / 491.3 / 551.9
+     - 122.1
+     - 522.8
+     - 114.4 ps at ``clkbuf_leaf_10_dom_clk/A``
+   * - typical
+     - 331.3 / 374.4 / 425.8
+     - 94.5
+     - 392.8
+     - 110.3 ps, the same pin (fails the 60 ps limit)
+   * - fast
+     - 275.4 / 308.9 / 358.1
+     - 82.7
+     - 322.9
+     - 109.7 ps, the same pin
+
+``aclk`` now arrives 14 ps after the ``clk`` mean at the fast corner and 31 ps
+after it at the slow one (route-2: 33 and 70 ps). Six port registers lie up
+to 59.5 ps from the mean at the slow corner, as sign-off found. The report
+names only the worst clock pin, where sign-off counts 36 over the limit.
+
 Not run on route-3: size, structure, gatesim, crossings, grid, macros, power,
 ir, placement, sdc, constrained, exceptions, bench, coverage, mutants and the
 record. The bench, coverage and mutants ran on the RTL of 89a7e8f (run
