@@ -16,12 +16,20 @@ set aclk_mean [mean_clock_arrival aclk fast]
 puts [format "flow: extracted at the fast corner aclk mean %.1f ps, clk mean %.1f ps, chain of %d buffers" \
   $aclk_mean $clk_mean [llength [aclk_chain]]]
 puts [format "flow: at the slow corner aclk mean %.1f ps, clk mean %.1f ps" [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
+proc flavour_twin {inst flavour} {
+  # The cell's master in another threshold flavour, or "" if there is none
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current] || $current eq $flavour} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem$flavour]
+  return [expr {$other eq "NULL" ? "" : $other}]
+}
+
 set flavour [expr {$aclk_mean > $clk_mean ? "SL" : "R"}]
 set candidates {}
 foreach inst [aclk_chain] {
-  set master [[$inst getMaster] getName]
-  set other [[ord::get_db] findMaster [regsub {_(L|R|SL)$} $master "_$flavour"]]
-  if {$other ne "NULL" && [$other getName] ne $master} {
+  set other [flavour_twin $inst $flavour]
+  if {$other ne ""} {
     lappend candidates [list $inst $other]
   }
 }
@@ -54,14 +62,6 @@ puts [format "flow: %d chain buffers swapped to %sVT, aclk mean %.1f ps at the f
 # changes. Cells on setup misses become SLVT where their own hold slack
 # allows, and cells on hold misses RVT where their setup slack allows, until
 # the SLVT share reaches its limit.
-proc flavour_twin {inst flavour} {
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current] || $current eq $flavour} {
-    return ""
-  }
-  set other [[ord::get_db] findMaster $stem$flavour]
-  return [expr {$other eq "NULL" ? "" : $other}]
-}
-
 proc worst_pin_slack {cell side} {
   set worst 1e9
   foreach pin [get_pins -of_objects $cell] {
