@@ -44,19 +44,7 @@ module rce_ingress
     return table_bits;
   endfunction
 
-  function automatic logic [255:0] bin_occupied_table();
-    logic [255:0] table_bits;
-    int tone;
-    table_bits = '0;
-    for (int index = 0; index < 256; index++) begin
-      tone = (index < 128) ? index : index - 256;
-      table_bits[index] = (tone >= 2 && tone <= 122) || (tone >= -122 && tone <= -2);
-    end
-    return table_bits;
-  endfunction
-
   localparam logic [255:0] BIN_NEGATE = bin_sign_table();
-  localparam logic [255:0] BIN_OCCUPIED = bin_occupied_table();
 
   // Beat alignment to even cycles
   // Reads are issued on even cycles and writes land on odd cycles, so one
@@ -104,7 +92,10 @@ module rce_ingress
 
   assign hold_point = {hold_bin[7], hold_bin};
   assign hold_parity = ^hold_point;
-  assign hold_occupied = BIN_OCCUPIED[hold_bin];
+  // Compare bin ranges for occupancy (tones 2 to 122 and -122 to -2). A
+  // constant table here is read as a ROM, whose read port absorbs hold_bin
+  // and leaves a register that the RTL does not have.
+  assign hold_occupied = (hold_bin >= 8'd2 && hold_bin <= 8'd122) || (hold_bin >= 8'd134 && hold_bin <= 8'd254);
   assign hold_negate = BIN_NEGATE[hold_bin];
 
   // Stage timing after the alignment cycle

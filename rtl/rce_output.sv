@@ -184,8 +184,16 @@ module rce_output
     end
   end
 
+  // Write every arrival into the free entry, taken or not. The entries'
+  // write enable then becomes a clock gate enable that does not wait for
+  // tap_tready, whose budget leaves too little of the cycle for a gate.
+  // Only push moves the pointer.
+  logic store;
+
+  assign store = arrive && !stop && !stopping;
+
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (store) begin
       buffer_data[buffer_write] <= arrive_data;
       buffer_last[buffer_write] <= arrive_last;
       buffer_chain[buffer_write] <= arrive_chain;

@@ -62,3 +62,8 @@ output_ns = [0.0, 0.8]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 11000
+
+# Outline at RTL freeze: 4.5:1 strip at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 51313
