@@ -5,7 +5,7 @@ CONFIG := signoff/umbrine_rce.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
+.PHONY: all test check-upf-placed bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
 
 all: test
 
@@ -17,9 +17,9 @@ model-test:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-# RTL testbench and mutants through sign-off
+# RTL testbench, coverage and mutants through sign-off
 bench:
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # toggle coverage of the RTL testbench, at least 85% of the RTL's bits
 toggle-coverage:
@@ -38,15 +38,19 @@ toggle-coverage-fail:
 	  echo "toggle-coverage-fail: the script failed, but not on the truncated record"; exit 1; \
 	fi
 
-# constraints and taps on the placed database
-early: place
-	signoff run $(CONFIG) -j $(JOBS) --early build/flow/db/3_4_detail_place.odb --out build/signoff/early
+# constraints and taps on the globally placed database with its chains
+early: global-place
+	signoff run $(CONFIG) -j $(JOBS) --early build/flow/db/3_2_scan.odb --out build/signoff/early
 
-# everything that CI runs
-test: model-test bench toggle-coverage toggle-coverage-fail place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail early
+# power intent against the globally placed design
+check-upf-placed:
+	$(MAKE) --no-print-directory check-upf check-upf-fail UPF_DATABASE=build/flow/db/3_2_scan.odb
+
+# everything that CI runs: the flow through global placement and scan
+test: model-test bench toggle-coverage toggle-coverage-fail global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
 # full sign-off and the own checks on the final layout
-signoff: final gds netlist-checks
+signoff: final gds netlist-checks check-upf check-upf-fail
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/umbrine_rce
 
 include flow/flow.mk

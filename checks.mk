@@ -152,3 +152,34 @@ sim-scan: $(CHECKS_DIR)/final/gate.vvp
 # A flip-flop that does not shift must break its chain
 sim-scan-fail: $(CHECKS_DIR)/scan_enable_low/gate.vvp
 	$(call gate_fail_run,$<,scan,$(CHECKS_DIR)/logs/sim_scan_fail.log,FAIL.*chain 3: .* bits wrong)
+
+# Power intent against the layout
+# The database is a variable, so that CI can run both targets on the globally
+# placed design (build/flow/db/3_2_scan.odb), which has its domains already.
+UPF_FILE ?= flow/umbrine_rce.upf
+UPF_DATABASE ?= $(FINAL_DB)
+UPF_BUILD ?= build/upf
+UPF_DIR := $(abspath $(UPF_BUILD))
+UPF_OPENROAD = $(OPENROAD) -threads 2 -exit -no_init
+
+.PHONY: check-upf check-upf-fail
+
+check-upf: $(abspath $(UPF_DATABASE))
+	@mkdir -p $(UPF_DIR)
+	cd $(CHECKS_ROOT) && set -o pipefail && DATABASE=$< UPF=$(abspath $(UPF_FILE)) \
+	  $(UPF_OPENROAD) scripts/check_upf.tcl 2>&1 | tee $(UPF_DIR)/check_upf.log
+
+# The domain clock gate listed in the switched domain must fail
+check-upf-fail: $(abspath $(UPF_DATABASE))
+	@mkdir -p $(UPF_DIR)
+	@cd $(CHECKS_ROOT); log=$(UPF_DIR)/check_upf_fail.log; \
+	if DATABASE=$< UPF=tests/cases/upf_wrong_element.upf $(UPF_OPENROAD) scripts/check_upf.tcl > $$log 2>&1; then \
+	  echo "check-upf-fail: the check passed the planted fault, see $$log"; exit 1; \
+	fi; \
+	if grep -q "check-upf: FAIL .*element u_domain_clock_gate of PD_SW" $$log; then \
+	  grep "check-upf: FAIL" $$log; \
+	  echo "check-upf-fail: the planted fault was caught"; \
+	else \
+	  tail -5 $$log; \
+	  echo "check-upf-fail: the check failed, but not on element u_domain_clock_gate"; exit 1; \
+	fi

@@ -37,7 +37,7 @@ endef
 # the same recipe (extraction, timing report) is interrupted.
 .PRECIOUS: $(DB)/%.odb
 
-.PHONY: synth floorplan place cts route final gds route-picture clock-report correlate check-correlate-fail check-floorplan check-floorplan-fail check-flow-faults ir-estimate picture flow-clean FORCE
+.PHONY: synth floorplan global-place place cts route final gds route-picture clock-report correlate check-correlate-fail check-floorplan check-floorplan-fail check-flow-faults ir-estimate picture flow-clean FORCE
 FORCE:
 
 $(STAMPS)/1_synth: FORCE
@@ -129,17 +129,20 @@ gds: $(DB)/6_final.gds
 
 floorplan: $(DB)/2_6_pins.odb
 
+global-place: $(DB)/3_2_scan.odb
+
 place: $(DB)/3_4_detail_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/db $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 
-# Floorplan and scan targets of the placed design
-check-floorplan: $(DB)/3_4_detail_place.odb
+# Floorplan and scan targets of the globally placed design
+FLOORPLAN_DB ?= $(DB)/3_2_scan.odb
+check-floorplan: $(FLOORPLAN_DB)
 	cd $(PROJECT_ROOT) && DATABASE=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check on a database with one bank turned must fail
-check-floorplan-fail: $(DB)/3_4_detail_place.odb
+check-floorplan-fail: $(FLOORPLAN_DB)
 	@mkdir -p $(FLOW_BUILD)/cases
 	cd $(PROJECT_ROOT) && DATABASE=$< BAD_DATABASE=$(FLOW_BUILD)/cases/turned_bank.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_turned_bank.tcl
 	cd $(PROJECT_ROOT) && if DATABASE=$(FLOW_BUILD)/cases/turned_bank.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fail.log 2>&1; then \
