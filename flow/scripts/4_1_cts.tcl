@@ -29,17 +29,20 @@ foreach inst [$block getInsts] {
 puts "flow: clock gates resized: $resized"
 
 # Build the trees
+# In run route-3 the leaf clusters of 20 sinks spanned up to 150 um of the
+# strip, and 36 register clock pins went over the slew limit at sign-off.
+# Clusters of 10 sinks within 20 um keep every leaf net short.
 configure_cts_characterization -max_slew $clock_slew_limit
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
 
 # Size up the drivers of slow clock pins
-# The tree builder leaves clusters of 20 sinks on BUFx8 and each SRAM clock
-# on its gate alone, which gave 80 to 110 ps at the typical corner.
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -resistance $clock_slew_resistance -capacitance $clock_slew_capacitance
-for {set pass 0} {$pass < 4} {incr pass} {
+# Each pass is legalized before the next one measures, so that the drivers
+# are measured where they will stay.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set_wire_rc -clock -resistance $clock_slew_resistance -capacitance $clock_slew_capacitance
   estimate_parasitics -placement
   set drivers {}
   foreach port {clk aclk} {
@@ -61,15 +64,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
   puts "flow: [dict size $drivers] clock drivers over $clock_slew_limit ps, $resized resized"
+  set_wire_rc -clock -layer $clock_wire_layer
+
+  # Legalize the trees in their domains
+  place_late_cells
   if {!$resized} {
     break
   }
 }
-
-set_wire_rc -clock -layer $clock_wire_layer
-
-# Legalize the trees in their domains
-place_late_cells
 
 # Time the built tree
 set clock_tree_built 1

@@ -39,8 +39,10 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
 # The tree builder moves clock gates to the middle of their sinks, which
-# stretches their enable nets.
-repair_design
+# stretches their enable nets. Routing detours and the extracted wires left
+# 104 pins over the slew limit at the slow corner in run route-3, on 2-pin
+# nets of some 95 um driven by INVx1, so the limits get a margin here.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 place_late_cells
 estimate_parasitics -placement
 
@@ -52,10 +54,12 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -max_iterations 
 place_late_cells
 estimate_parasitics -placement
 
-# Repair hold at the fast corner
-# The platform bars the kit's delay cells; hold repair needs them.
+# Repair hold at both corners
+# The platform bars the kit's delay cells; hold repair needs them. In run
+# route-3 it stopped after five iterations with a scan input at -28 ps, so it
+# now runs without that cap.
 free_hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap
 place_late_cells
 estimate_parasitics -placement
 report_vt_share

@@ -39,6 +39,82 @@ if {[report_vt_share] > $slvt_limit} {
   flow_fail "SLVT share is over [expr {100 * $slvt_limit}]% after the ECO"
 }
 
+# Time on the measured wires
+# The swaps change no wire, so the measuring session's extraction still holds.
+set spef $env(FLOW_BUILD)/reports/5_3_eco.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Note each cell's master and place ahead of the repairs
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Open the routing to changes
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# Repair hold at both corners with delay cells
+free_hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -skip_pin_swap
+
+# Place the new and resized cells
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+place_late_cells
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    dict set changed $name $inst
+  }
+}
+puts "flow: [dict size $changed] cells added, resized or moved"
+
+# Reroute the nets of the changed cells
+set rerouted {}
+foreach inst [dict values $changed] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "flow: [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+set drc_report $env(FLOW_BUILD)/reports/5_3_eco.drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+  flow_fail "detailed route stopped: $message"
+}
+set violations [route_violations $drc_report]
+puts "flow: $violations routing violations after the ECO route"
+if {$violations} {
+  flow_fail "$violations routing violations after the ECO route, see $drc_report"
+}
+
 # Check the stage
 check_routed_nets
 check_macros

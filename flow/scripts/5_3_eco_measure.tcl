@@ -117,7 +117,6 @@ proc swap_on_misses {side flavour floor limit} {
 
 set eco_rounds 4
 set eco_hold_floor 10
-set eco_setup_floor 30
 set counts [vt_counts]
 set slvt_cells [dict get $counts SL]
 set slvt_cap [expr {int(($slvt_limit - 0.005) * [dict get $counts total])}]

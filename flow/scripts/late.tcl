@@ -26,6 +26,10 @@ set aclk_delay_limit 60
 set aclk_lead 60
 set setup_margin 20
 set hold_margin 15
+set slew_margin 20
+set eco_slew_margin 10
+set eco_hold_margin 5
+set eco_setup_floor 30
 set repair_iterations 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The filler placer matches each flavour's implant, so every flavour needs its fillers
@@ -99,8 +103,41 @@ proc late_cell_domain {inst aon_x1} {
 proc place_late_cells {} {
   # Put every added cell into its domain and legalize it there
   group_late_cells
+  name_by_domain
   legalize
   connect_supplies
+}
+
+proc name_by_domain {} {
+  # Move each cell's name into the scope of its domain
+  # The UPF puts u_core in the switched domain and the rest of the block in
+  # the always-on one. A cell that the flow adds takes the scope of the net it
+  # buffers, which in run route-3 put 32 switched buffers under u_clamp_status,
+  # 11 always-on ones under u_core and the switched clock and hold buffers at
+  # the top. The netlist is flat, so the name alone gives the scope.
+  set block [ord::get_db_block]
+  set physical [physical_masters]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set group [$inst getGroup]
+    if {$group eq "NULL" || [[$inst getMaster] getName] in $physical} {
+      continue
+    }
+    set name [$inst getName]
+    set in_core [string match "u_core/*" $name]
+    if {[$group getName] eq "PD_SW" && !$in_core} {
+      set new "u_core/[string map {/ _} $name]"
+    } elseif {[$group getName] eq "PD_AON" && $in_core} {
+      set new [string map {/ _} $name]
+    } else {
+      continue
+    }
+    if {[$block findInst $new] ne "NULL" || ![$inst rename $new]} {
+      flow_fail "cannot rename $name to $new"
+    }
+    incr renamed
+  }
+  puts "flow: $renamed cells renamed into their domain's scope"
 }
 
 proc group_late_cells {} {
