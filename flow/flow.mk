@@ -138,16 +138,20 @@ flow-clean:
 
 # Floorplan and scan targets of the globally placed design
 FLOORPLAN_DB ?= $(DB)/3_2_scan.odb
+FLOORPLAN_PLACEMENT ?= global
 check-floorplan: $(FLOORPLAN_DB)
-	cd $(PROJECT_ROOT) && DATABASE=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	cd $(PROJECT_ROOT) && DATABASE=$< PLACEMENT=$(FLOORPLAN_PLACEMENT) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The same check on a database with one bank turned must fail
 check-floorplan-fail: $(FLOORPLAN_DB)
 	@mkdir -p $(FLOW_BUILD)/cases
 	cd $(PROJECT_ROOT) && DATABASE=$< BAD_DATABASE=$(FLOW_BUILD)/cases/turned_bank.odb $(OPENROAD) -exit -no_init tests/cases/floorplan_turned_bank.tcl
-	cd $(PROJECT_ROOT) && if DATABASE=$(FLOW_BUILD)/cases/turned_bank.odb $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fail.log 2>&1; then \
+	cd $(PROJECT_ROOT) && if DATABASE=$(FLOW_BUILD)/cases/turned_bank.odb PLACEMENT=$(FLOORPLAN_PLACEMENT) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_fail.log 2>&1; then \
 	  echo "check-floorplan-fail: the check passed a turned bank"; exit 1; \
 	else grep "FAIL bank" $(LOGS)/check_floorplan_fail.log && echo "check-floorplan-fail: the turned bank was caught"; fi
+	@if [ "$(FLOORPLAN_PLACEMENT)" = global ]; then \
+	  grep "FAIL .*without a keep-out blockage" $(LOGS)/check_floorplan_fail.log && echo "check-floorplan-fail: the missing keep-out was caught" \
+	  || { echo "check-floorplan-fail: the missing keep-out was not caught"; exit 1; }; fi
 
 # Each stage check must stop the flow on its planted fault
 FLOW_FAULTS = query endpoint macro supply

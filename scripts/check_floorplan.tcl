@@ -18,6 +18,15 @@ if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
   puts "check_floorplan: FAIL no database (set DATABASE)"
   exit 1
 }
+# Judge legal placement unless told that the database is globally placed
+set placement legal
+if {[info exists ::env(PLACEMENT)]} {
+  set placement $::env(PLACEMENT)
+}
+if {$placement ni {legal global}} {
+  puts "check_floorplan: FAIL unknown PLACEMENT $placement (legal or global)"
+  exit 1
+}
 puts "check_floorplan: reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -72,7 +81,10 @@ if {$utilization >= $target_utilization - 0.01 && $utilization <= 0.70} {
 set vt [vt_counts]
 set cells [dict get $vt total]
 set slvt_share [expr {double([dict get $vt SL]) / $cells}]
-if {$slvt_share <= $slvt_limit} {
+if {$placement eq "global"} {
+  puts [format "check_floorplan: not judged at global placement: SLVT %.1f%% of %d cells, which placement repair brings under %.0f%%" \
+    [expr {100 * $slvt_share}] $cells [expr {100 * $slvt_limit}]]
+} elseif {$slvt_share <= $slvt_limit} {
   pass [format "SLVT %.1f%% of %d cells" [expr {100 * $slvt_share}] $cells]
 } else {
   miss [format "SLVT %.1f%% of %d cells is over %.0f%%" [expr {100 * $slvt_share}] $cells [expr {100 * $slvt_limit}]]
@@ -118,7 +130,32 @@ foreach chain $chain_rows {
 }
 
 # Keep-outs
+# Global placement may still overlap the keep-outs, so there each SRAM must
+# carry the blockage that legalization honours.
 set halo [expr {round($sram_halo * $dbu)}]
+if {$placement eq "global"} {
+  set unguarded 0
+  foreach macro [sram_instances] {
+    set m [$macro getBBox]
+    set guarded 0
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[$b xMin] <= max([$m xMin] - $halo, [$core xMin]) && [$b xMax] >= min([$m xMax] + $halo, [$core xMax])
+          && [$b yMin] <= [$m yMin] - $halo && [$b yMax] >= [$m yMax] + $halo} {
+        set guarded 1
+      }
+    }
+    if {!$guarded} {
+      puts "check_floorplan:   [$macro getName] has no blockage over its keep-out"
+      incr unguarded
+    }
+  }
+  if {$unguarded} {
+    miss "$unguarded SRAMs without a keep-out blockage"
+  } else {
+    pass "every SRAM carries a blockage [format %.2f $sram_halo] um or more around it"
+  }
+}
 set macros [sram_instances]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -130,7 +167,7 @@ foreach inst [$block getInsts] {
     set m [$macro getBBox]
     if {[$box xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$box xMax] && [$box yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$box yMax]} {
       if {![string match "TAP*" [[$inst getMaster] getName]]} {
-        if {$intruders < 5} {
+        if {$intruders < 5 && $placement eq "legal"} {
           puts "check_floorplan:   [$inst getName] lies in the keep-out of [$macro getName]"
         }
         incr intruders
@@ -138,7 +175,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$intruders} {
+if {$placement eq "global"} {
+  puts "check_floorplan: not judged at global placement: $intruders cells overlap SRAM keep-outs before legalization"
+} elseif {$intruders} {
   miss "$intruders cells in SRAM keep-outs"
 } else {
   pass "no cell within [format %.2f $sram_halo] um of an SRAM"

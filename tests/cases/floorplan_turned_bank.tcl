@@ -1,7 +1,8 @@
 # Turned bank for the floorplan check
 
-# Turn bank 1 so that its pins face east, away from the channel, and write the
-# result as a database that check_floorplan must reject.
+# Turn bank 1 so that its pins face east, away from the channel, take away
+# its keep-out blockage, and write the result as a database that
+# check_floorplan must reject.
 read_db $::env(DATABASE)
 set turned 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -13,6 +14,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setLocation [$box xMin] [$box yMin]
     $inst setPlacementStatus FIRM
     incr turned
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      set b [$blockage getBBox]
+      if {[$b xMin] <= [$box xMin] && [$b xMax] >= [$box xMax] && [$b yMin] <= [$box yMin] && [$b yMax] >= [$box yMax]} {
+        puts "removing the blockage over [$inst getName]"
+        odb::dbBlockage_destroy $blockage
+      }
+    }
   }
 }
 
