@@ -5,7 +5,7 @@ CONFIG := signoff/umbrine_rce.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test check-upf-placed bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
+.PHONY: all test check-upf-placed compare-timing bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
 
 all: test
 
@@ -52,6 +52,13 @@ test: model-test bench toggle-coverage toggle-coverage-fail global-place check-f
 # full sign-off and the own checks on the final layout
 signoff: final gds netlist-checks check-upf check-upf-fail
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/umbrine_rce
+	$(MAKE) --no-print-directory compare-timing
+
+# the flow's and sign-off's ten worst endpoints of each side, in func mode
+SIGNOFF_OUT ?= build/signoff/umbrine_rce
+compare-timing:
+	DATABASE=build/flow/db/6_final.odb SPEF=build/flow/db/6_final.spef SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func \
+	  OUTPUT=$(SIGNOFF_OUT)/compare_timing.tsv FLOW_BUILD=build/flow openroad -threads 4 -exit -no_init scripts/compare_timing.tcl
 
 include flow/flow.mk
 include checks.mk
