@@ -5,7 +5,7 @@ CONFIG := signoff/umbrine_rce.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test check-upf-placed compare-timing bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
+.PHONY: all test test-rtl test-flow check-upf-placed compare-timing bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
 
 all: test
 
@@ -46,11 +46,16 @@ early: global-place
 check-upf-placed:
 	$(MAKE) --no-print-directory check-upf check-upf-fail UPF_DATABASE=build/flow/db/3_2_scan.odb
 
-# everything that CI runs: the flow through global placement and scan
-test: model-test bench toggle-coverage toggle-coverage-fail global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
+# everything that CI runs, the RTL checks beside the flow through global placement and scan
+test:
+	$(MAKE) --no-print-directory -j 2 --output-sync=line test-rtl test-flow
+
+test-rtl: model-test bench toggle-coverage toggle-coverage-fail
+
+test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
 # full sign-off and the own checks on the final layout
-signoff: final gds netlist-checks check-upf check-upf-fail
+signoff: final gds netlist-checks check-upf check-upf-fail pin-map pin-map-fail
 	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/umbrine_rce
 	$(MAKE) --no-print-directory compare-timing
 

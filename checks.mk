@@ -183,3 +183,21 @@ check-upf-fail: $(abspath $(UPF_DATABASE))
 	  tail -5 $$log; \
 	  echo "check-upf-fail: the check failed, but not on element u_domain_clock_gate"; exit 1; \
 	fi
+
+# Pin map of the final layout for the integration notes
+PIN_MAP_DIR := $(abspath build/pin_map)
+.PHONY: pin-map pin-map-fail
+
+pin-map: $(CHECKS_DB)
+	@mkdir -p $(PIN_MAP_DIR)
+	cd $(CHECKS_ROOT) && set -o pipefail && DATABASE=$< TABLE=$(PIN_MAP_DIR)/pin_map.rst $(CHECKS_OPENROAD) scripts/pin_map.tcl 2>&1 | tee $(PIN_MAP_DIR)/pin_map.log
+
+# A removed and a moved pin must fail
+pin-map-fail: $(CHECKS_DB)
+	@mkdir -p $(PIN_MAP_DIR)
+	cd $(CHECKS_ROOT) && DATABASE=$< BAD_DATABASE=$(PIN_MAP_DIR)/faults.odb $(CHECKS_OPENROAD) tests/cases/pin_map_faults.tcl > $(PIN_MAP_DIR)/faults.log 2>&1
+	@cd $(CHECKS_ROOT); if DATABASE=$(PIN_MAP_DIR)/faults.odb TABLE=$(PIN_MAP_DIR)/faults.rst $(CHECKS_OPENROAD) scripts/pin_map.tcl > $(PIN_MAP_DIR)/pin_map_fail.log 2>&1; then \
+	  echo "pin-map-fail: the moved and removed pins passed"; exit 1; \
+	elif grep -q "FAIL tap_tdata\[5\] is on the west edge" $(PIN_MAP_DIR)/pin_map_fail.log && grep -q "FAIL pwr_ack has no placed pin" $(PIN_MAP_DIR)/pin_map_fail.log; then \
+	  grep FAIL $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: both faults were caught"; \
+	else tail -5 $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: the check failed, but not on both faults"; exit 1; fi
