@@ -37,6 +37,51 @@ if {abs($target - $end) > $step} {
 place_late_cells
 estimate_parasitics -placement
 
+# Delay the early port registers
+# Port budgets count from the clk mean, and sign-off holds every register on
+# a port path to 5% of the period from it at the slow corner. In run route-3
+# the first flip-flops of scan chains, in a smoother's gated branch, came up
+# to 59.5 ps early. A buffer ahead of such a register's clock pin delays it
+# towards the mean, with a margin for what routing adds (11 ps in route-3).
+set port_skew_margin 15
+set port_delay_buffer BUFx4f_ASAP7_75t_L
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 5 -unique_paths_to_endpoint] {
+  set pin [get_property $path_end startpoint]
+  if {![get_property $pin is_port]} {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set port_window [expr {0.05 * [get_property [get_clocks clk] period] - $port_skew_margin}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set early {}
+  dict for {pin corners} $pins {
+    set register [sta::get_full_name [$pin instance]]
+    if {[dict exists $port_registers $register] && [dict get $corners slow] * 1e12 - $mean < -$port_window} {
+      lappend early [sta::get_full_name $pin]
+    }
+  }
+  puts [format "flow: pass %d, %d of %d port registers more than %.1f ps ahead of the clk mean at the slow corner" \
+    $pass [llength $early] [dict size $port_registers] $port_window]
+  if {![llength $early]} {
+    break
+  }
+  foreach name $early {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    insert_buffer -buffer_cell $port_delay_buffer -load_pins [get_pins $name] -location [$inst getLocation]
+  }
+  place_late_cells
+  estimate_parasitics -placement
+}
+
 # Repair slew, capacitance and fanout
 # The tree builder moves clock gates to the middle of their sinks, which
 # stretches their enable nets. Routing detours and the extracted wires left
