@@ -45,6 +45,7 @@ estimate_parasitics -placement
 # towards the mean, with a margin for what routing adds (11 ps in route-3).
 set port_skew_margin 15
 set port_delay_buffer BUFx4f_ASAP7_75t_L
+set port_delays 0
 set port_registers {}
 foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
@@ -74,9 +75,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {![llength $early]} {
     break
   }
+  # insert_buffer crashed here while naming the buffer (run route-4), so the
+  # buffer and its net are made directly.
   foreach name $early {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
-    insert_buffer -buffer_cell $port_delay_buffer -load_pins [get_pins $name] -location [$inst getLocation]
+    set iterm [$inst findITerm [get_property [get_pins $name] lib_pin_name]]
+    set clock_net [$iterm getNet]
+    set buffer_name port_clock_delay_[incr port_delays]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_delay_buffer] $buffer_name]
+    set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+    $buffer_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
   }
   place_late_cells
   estimate_parasitics -placement
