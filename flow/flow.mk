@@ -5,6 +5,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(PROJECT_ROOT)/build/flow
 FLOW_THREADS ?= 8
+ROUTE_THREADS ?= 14
 OPENROAD ?= openroad
 export TMPDIR ?= /tmp
 SHELL = /bin/bash
@@ -75,23 +76,25 @@ $(eval $(call stage_rule,3_4_detail_place,$(DB)/3_3_repair.odb))
 # Clock tree to GDS, whose stages share late.tcl as well
 LATE_COMMON = $(STAGE_COMMON) $(FLOW_SCRIPTS)/late.tcl
 
-# A stage's own helper sessions (NAME_*.tcl) count among its inputs.
+# A stage's own helper sessions (NAME_*.tcl) count among its inputs. The
+# detailed routes, of the design and of the routed ECO, take most of the run
+# and get more threads.
 define late_stage_rule
 $(STAMPS)/$(1): $(2) FORCE
 	$$(call content_stamp,$(FLOW_SCRIPTS)/$(1).tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_*.tcl) $(LATE_COMMON) $(2))
 
 $(DB)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)
-	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) INPUT=$(2) OUTPUT=$$@ $(TIME) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init $(FLOW_SCRIPTS)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) INPUT=$(2) OUTPUT=$$@ $(TIME) $(OPENROAD) -threads $(3) -exit -no_init $(FLOW_SCRIPTS)/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
-$(eval $(call late_stage_rule,4_1_cts,$(DB)/3_4_detail_place.odb))
-$(eval $(call late_stage_rule,4_2_cts_repair,$(DB)/4_1_cts.odb))
-$(eval $(call late_stage_rule,5_1_global_route,$(DB)/4_2_cts_repair.odb))
-$(eval $(call late_stage_rule,5_2_detail_route,$(DB)/5_1_global_route.odb))
-$(eval $(call late_stage_rule,5_3_eco,$(DB)/5_2_detail_route.odb))
-$(eval $(call late_stage_rule,5_4_fill,$(DB)/5_3_eco.odb))
-$(eval $(call late_stage_rule,6_final,$(DB)/5_4_fill.odb))
+$(eval $(call late_stage_rule,4_1_cts,$(DB)/3_4_detail_place.odb,$(FLOW_THREADS)))
+$(eval $(call late_stage_rule,4_2_cts_repair,$(DB)/4_1_cts.odb,$(FLOW_THREADS)))
+$(eval $(call late_stage_rule,5_1_global_route,$(DB)/4_2_cts_repair.odb,$(FLOW_THREADS)))
+$(eval $(call late_stage_rule,5_2_detail_route,$(DB)/5_1_global_route.odb,$(ROUTE_THREADS)))
+$(eval $(call late_stage_rule,5_3_eco,$(DB)/5_2_detail_route.odb,$(ROUTE_THREADS)))
+$(eval $(call late_stage_rule,5_4_fill,$(DB)/5_3_eco.odb,$(FLOW_THREADS)))
+$(eval $(call late_stage_rule,6_final,$(DB)/5_4_fill.odb,$(FLOW_THREADS)))
 
 # Stream the final layout with the kit's cell layouts
 # The kit has no layout for fakeram_256x128, so its cell stays empty.
