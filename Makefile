@@ -67,3 +67,4 @@ compare-timing:
 
 include flow/flow.mk
 include checks.mk
+include handoff.mk
