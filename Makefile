@@ -43,7 +43,7 @@ early: global-place
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/db/3_2_scan.odb --out build/signoff/early
 
 # power intent against the globally placed design
-check-upf-placed:
+check-upf-placed: global-place
 	$(MAKE) --no-print-directory check-upf check-upf-fail UPF_DATABASE=build/flow/db/3_2_scan.odb
 
 # everything that CI runs, the RTL checks beside the flow through global placement and scan
