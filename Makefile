@@ -5,7 +5,7 @@ CONFIG := signoff/umbrine_rce.toml
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all test test-rtl test-flow check-upf-placed compare-timing bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
+.PHONY: all test test-rtl test-flow signoff-run signoff-own signoff-views check-upf-placed compare-timing bench toggle-coverage toggle-coverage-fail model-test cases early signoff clean-signoff
 
 all: test
 
@@ -48,16 +48,27 @@ check-upf-placed: global-place
 
 # everything that CI runs, the RTL checks beside the flow through global placement and scan
 test:
-	$(MAKE) --no-print-directory -j 2 --output-sync=line test-rtl test-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=line test-rtl test-flow
 
 test-rtl: model-test bench toggle-coverage toggle-coverage-fail
 
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
-# full sign-off and the own checks on the final layout
-signoff: final gds netlist-checks check-upf check-upf-fail pin-map pin-map-fail
-	signoff run $(CONFIG) -j $(JOBS) --out build/signoff/umbrine_rce
+# full sign-off and the own checks on the final layout, side by side
+# Sign-off writes its figures to runs/signoff.csv (--record).
+SIGNOFF_ARGS ?= --record
+signoff: final gds
+	$(MAKE) --no-print-directory -j 3 --output-sync=line signoff-run signoff-own signoff-views
+
+signoff-run:
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/umbrine_rce
 	$(MAKE) --no-print-directory compare-timing
+
+signoff-own: netlist-checks check-upf check-upf-fail pin-map pin-map-fail
+
+# IR maps first, since the hand-off carries them
+signoff-views: ir-final ir-final-fail
+	$(MAKE) --no-print-directory handoff handoff-check handoff-fail
 
 # the flow's and sign-off's ten worst endpoints of each side, in func mode
 SIGNOFF_OUT ?= build/signoff/umbrine_rce
@@ -68,3 +79,4 @@ compare-timing:
 include flow/flow.mk
 include checks.mk
 include handoff.mk
+include ir.mk

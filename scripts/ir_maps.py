@@ -14,6 +14,7 @@ STOPS = [(0.0, (49, 54, 149)), (0.25, (69, 117, 180)), (0.5, (171, 217, 233)), (
 OVER = (200, 0, 200)
 EMPTY = (235, 235, 235)
 BUMP = (0, 0, 0)
+WORST = (255, 255, 255)
 
 
 def colour(fraction):
@@ -26,13 +27,29 @@ def colour(fraction):
     return STOPS[-1][1]
 
 
+def fail(message):
+    print(f"ir_maps: FAIL {message}")
+    sys.exit(1)
+
+
 def read_drops(path, supply, ground):
+    if not os.path.exists(path):
+        fail(f"no voltage report {path}")
     points = []
     with open(path) as handle:
-        for row in csv.DictReader(handle):
-            volts = float(row["Voltage"])
+        reader = csv.DictReader(handle)
+        if not reader.fieldnames or not {"X location", "Y location", "Voltage"} <= set(reader.fieldnames):
+            fail(f"{path} has no X location, Y location and Voltage columns")
+        for row in reader:
+            try:
+                volts = float(row["Voltage"])
+                point = (float(row["X location"]), float(row["Y location"]))
+            except (TypeError, ValueError):
+                fail(f"{path} line {reader.line_num} is not understood")
             drop = volts if ground else supply - volts
-            points.append((float(row["X location"]), float(row["Y location"]), drop))
+            points.append((*point, drop))
+    if not points:
+        fail(f"{path} lists no nodes")
     return points
 
 
@@ -70,6 +87,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die size in um, for reports without setup.txt")
     parser.add_argument("--supply", type=float, help="supply in V, for reports without setup.txt")
+    parser.add_argument("--mark-worst", action="store_true", help="ring the node of the worst drop in white")
     options = parser.parse_args()
 
     # Read the outline and supply
@@ -77,10 +95,14 @@ def main():
         options.width, options.height = options.die
     else:
         setup = {}
+        if not os.path.exists(f"{options.reports}/setup.txt"):
+            fail(f"no {options.reports}/setup.txt")
         with open(f"{options.reports}/setup.txt") as handle:
             for line in handle:
                 key, value = line.split()
                 setup[key] = float(value)
+        if not {"die_width", "die_height", "supply"} <= set(setup):
+            fail(f"{options.reports}/setup.txt lacks the die size or supply")
         options.width = setup["die_width"]
         options.height = setup["die_height"]
         options.supply = setup["supply"]
@@ -131,6 +153,18 @@ def main():
             row = int((options.height - y) * scale)
             panel[max(0, row - half):row + half, max(0, column - 1):column + 2] = BUMP
             panel[max(0, row - 1):row + 2, max(0, column - half):column + half] = BUMP
+
+        # Ring the worst node
+        if options.mark_worst:
+            column = min(int(worst[0] * scale), panel_width - 1)
+            row = min(int((options.height - worst[1]) * scale), panel_height - 1)
+            for radius, shade in ((3 * scale, WORST), (3 * scale + 1, BUMP)):
+                for step in range(8 * radius):
+                    angle = 2 * numpy.pi * step / (8 * radius)
+                    ring_row = int(round(row + radius * numpy.sin(angle)))
+                    ring_column = int(round(column + radius * numpy.cos(angle)))
+                    if 0 <= ring_row < panel_height and 0 <= ring_column < panel_width:
+                        panel[ring_row, ring_column] = shade
 
         # Frame the die
         panel[0, :] = BUMP
