@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] .. flow scripts late.tcl]
 
 # Read the final database with the flow's views and its extracted wires
+# in sign-off's func mode
 set env(INPUT) $env(DATABASE)
+set env(SIGNOFF_MODE) func
 open_late_stage
 read_spef -corner slow $env(SPEF)
 read_spef -corner fast $env(SPEF)

@@ -2,6 +2,13 @@
 
 source [file join [file dirname [info script]] late.tcl]
 
+# Time in sign-off's func mode
+# The flow's own mode leaves scan_en timed for hold, which no sign-off mode
+# does, and its hold misses at SE pins would take delay cells for nothing.
+# Scan inputs are checked in func mode as in shift, and off mode times a
+# subset of func.
+set env(SIGNOFF_MODE) func
+
 # Choose the swaps on extracted wires
 # Extraction drops the router's patches from the database, so the swaps are
 # chosen in a session of its own and applied to the database read here.
