@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] late.tcl]
 # Scan inputs are checked in func mode as in shift, and off mode times a
 # subset of func.
 set env(SIGNOFF_MODE) func
+set eco_route_iterations 24
 
 # Choose the swaps on extracted wires
 # Extraction drops the router's patches from the database, so the swaps are
@@ -110,15 +111,48 @@ foreach inst [dict values $changed] {
     }
   }
 }
-puts "flow: [dict size $rerouted] nets rerouted"
+
+# Reroute the nets of the detailed route's last violations too
+# In run route-4 two M3 spacing markers outlived 64 router iterations.
+set route_report $env(FLOW_BUILD)/reports/5_2_detail_route.drc.rpt
+if {![file exists $route_report]} {
+  flow_fail "no violation report $route_report"
+}
+set channel [open $route_report]
+set marked 0
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet [string map {\\ ""} $name]]
+    if {$net eq "NULL" || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr marked
+  }
+}
+close $channel
+set markers [route_violations $route_report]
+puts "flow: [dict size $rerouted] nets rerouted, $marked of them for the $markers markers of the detailed route"
+if {$markers && !$marked} {
+  puts "flow: note: no net named in $route_report, so its markers are left to the router"
+}
+
 global_route -end_incremental
 set drc_report $env(FLOW_BUILD)/reports/5_3_eco.drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1} message]} {
   flow_fail "detailed route stopped: $message"
 }
 set violations [route_violations $drc_report]
 puts "flow: $violations routing violations after the ECO route"
 if {$violations} {
+  # Keep the routed layout for a look before failing
+  write_db $env(FLOW_BUILD)/db/5_3_eco.unchecked.odb
   flow_fail "$violations routing violations after the ECO route, see $drc_report"
 }
 
