@@ -211,3 +211,23 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - see record
      -
      - `Third route and the whole sign-off run <route-3.rst>`_
+   * - ci-44d17e2
+     - 44d17e2
+     - CI from a clean clone: flow through global placement and scan
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Fourth route: closure by violation class <route-4.rst>`_
+   * - route-4
+     - 33c8783 (scripts of 4d8f885 onward)
+     - see record
+     - -49.0 (placement)
+     - -0.64
+     - 
+     - 0 (global route)
+     - 
+     - 14,725 (synthesis)
+     - `Fourth route: closure by violation class <route-4.rst>`_

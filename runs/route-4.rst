@@ -1,0 +1,205 @@
+========================================
+Fourth route: closure by violation class
+========================================
+
+Run route-4 builds the RTL of commit 33c8783 from synthesis to GDS in
+``build/flow4`` with the scripts of commits 4d8f885 to the commit that adds this record:
+synthesis to global routing with 8 threads, detailed routing and the routed
+ECO with 14. It is the first of the closure attempts that follow
+route-3 and its partial sign-off runs (signoff-3a to 3c). Each class of miss
+was traced to its cause first, and every fix that could be justified went
+into this one run.
+
+Causes and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (route-3)
+     - Cause
+     - Fix
+   * - setup -0.6 ps at SS, ``tap_tready`` to the enable of an ICG in the
+       output unit
+     - the skid buffer's entries loaded on ``push``, which waits for
+       ``tap_tready``; synthesis gave each entry a clock gate with that
+       enable, and a gate's enable is checked against its own clock, which
+       arrives ahead of the registers'. The flow saw the same endpoint as its
+       worst, at 0.0 ps, since the routed ECO repairs to zero margin
+     - RTL: every arrival is stored into the free entry, and only ``push``
+       moves the pointer (33c8783)
+   * - rtl, 16 ingress registers read ``hold_occupied``
+     - the occupancy test indexed a constant 256-bit table; sign-off's read
+       of the RTL maps such a table to a ROM, whose read port takes in the
+       ``hold_bin`` register and leaves a data register with no partner
+     - RTL: occupancy is a compare of bin ranges (33c8783)
+   * - hold -29.4 ps at FF on 16 scan inputs
+     - hold repair after the tree stopped after its five iterations with a
+       scan input at -28 ps, and the routed ECO only swapped flavours
+     - 4_2 repairs hold without the cap; 5_3 repairs hold at both corners
+       with delay cells and routes the changed nets incrementally
+   * - hold -20.7 ps at SS on ``tone_tdata[2]`` to ``sample_q[2]``
+     - a short path from the west edge into a register whose clock arrives
+       after the mean; the register sits at the edge beside its port, so the
+       delay goes at its D pin, where hold repair puts it
+     - 5_3 repairs hold at the slow corner too
+   * - 104 pins over the 320 ps slew limit at SS
+     - 2-pin nets of about 95 um along the strip driven by INVx1
+       (``smoother_half[2]``, ``sample_q[70]``), under the limit at the
+       placement estimate and over it once routed
+     - 4_2 repairs slew and capacitance with a 20% margin, 5_3 with 10% on
+       the extracted wires
+   * - 36 register clock pins over 60 ps at TT (87.2 ps)
+     - leaf clusters of 20 sinks spanned up to 150 um of the strip
+       (``clkbuf_leaf_12`` of the crossbar's gated branch), beyond what a
+       BUFx24 drives in 60 ps
+     - 4_1 clusters 10 sinks within 20 um and legalizes between its driver
+       resizing passes
+   * - 6 of 517 port registers up to 59.5 ps ahead of the ``clk`` mean at
+       SS
+     - the first flip-flops of scan chains sit in a smoother's gated branch;
+       on route-4's tree three were up to 61.2 ps early at the estimate
+     - 4_2 puts a BUFx4f ahead of the clock pin of each port register more
+       than 29.4 ps early, up to three passes
+   * - UPF against the layout (check-upf on route-3)
+     - repair and tree buffers take the scope of the net they buffer: 6,348
+       switched cells named at the top, 32 under ``u_clamp_status``, 11
+       always-on ones under ``u_core``
+     - every late stage renames the cells it adds into their domain's scope
+       (the netlist is flat)
+
+The flow and sign-off agreed on the setup miss's endpoint. On route-3's
+final database the flow's timing (``make compare-timing`` with signoff-3a's
+func tables) put the output unit's gate enable first among its setup
+endpoints at 0.0 ps, where sign-off read -0.6 ps; the routed ECO had
+repaired it to zero margin and no further. The hold misses at FF agree to
+0.1 ps. The flow's own ten worst holds were all ``scan_en`` pins, which no
+sign-off mode times, so the routed ECO and the comparison now time in func
+mode.
+
+.. list-table:: Route-3, worst endpoints of each side (make compare-timing, signoff-3a)
+   :header-rows: 1
+
+   * - Check
+     - Endpoint
+     - Flow (ps)
+     - Sign-off (ps)
+   * - setup, SS
+     - ``u_core/u_output/_4879_/ENA``
+     - 0.0
+     - -0.6
+   * - setup, SS
+     - ``u_core/u_output/_4881_/ENA``
+     - 0.3
+     - -0.3
+   * - hold, FF
+     - ``g_ingress[0].u_ingress/request_we`` SI
+     - -29.4
+     - -29.4
+   * - hold, FF
+     - ``g_ingress[0].u_ingress/request_address[1]`` SI
+     - -25.2
+     - -25.2
+   * - hold, SS
+     - ``u_core/sample_q[2]`` D
+     - -21.6
+     - -20.7
+   * - hold, SS (flow mode)
+     - ``u_aon/axil_rdata[20]`` SE
+     - -52.4
+     - not timed
+
+Flow results
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - route-3
+     - route-4
+   * - cells at the floorplan
+     - 113,600
+     - 112,582 (12,429 flip-flops, 14,725.0 um2)
+   * - SLVT share after synthesis and after placement repair
+     - 22.0% after placement
+     - 27.7%, then 22.0%
+   * - setup after detailed placement, ideal clocks
+     - -39.3 ps
+     - -49.0 ps (TNS -0.64 ns)
+   * - clock tree, port registers at SS (estimate)
+     - 4 of 517 beyond 44.4 ps (-48.2 ps)
+     - 3 of 625 beyond 29.4 ps (-61.2 ps) before 4_2, none after two
+       passes of port delay buffers
+   * - after the tree's repair (4_2)
+     - setup -79.6 ps, hold -28.0 ps, 2,746 hold buffers
+     - setup -100.3 ps, hold +13.9 ps, 5,720 hold buffers; slew repair
+       with its margin added 421 buffers on 220 nets
+   * - global route
+     - no overflow, 24.9%, 1,107,014 um; setup -39.1 ps, hold -31.5 ps
+     - no overflow, 24.6%, 1,094,568 um; setup -53.3 ps, hold -27.8 ps
+       (``scan_en`` pins, flow mode)
+
+The worst setup path after 4_2 runs from ``tap_tready`` through the core's
+``last_tap`` and ``abort_taken`` into the second smoother's ``start``, which
+clears ``range_q``, ``range_h`` and the tone counters, and its capture
+registers' clock came 34 ps ahead of the mean. Route-3 closed the same path
+in the routed ECO (+3.9 ps at sign-off), so no change was made for it here.
+
+Run time and CI
+---------------
+
+Wall time of each stage of route-4 at its thread count (``/usr/bin/time``
+lines of the make logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time (s)
+   * - synthesis (1_synth)
+     - 8
+     - 408
+   * - floorplan to pins (2_1 to 2_6)
+     - 8
+     - 478 (2_5 grid 210, 2_6 pins 179)
+   * - global placement and scan (3_1, 3_2)
+     - 8
+     - 161
+   * - placement repair (3_3)
+     - 8
+     - 1,052
+   * - detailed placement (3_4)
+     - 8
+     - 255
+   * - clock tree (4_1)
+     - 8
+     - 400
+   * - repair after the tree (4_2)
+     - 8
+     - 1,245
+   * - global route (5_1)
+     - 8
+     - 947
+
+CI now stops the flow at ``3_2_scan`` and runs the RTL checks beside it.
+From a clean clone of commit 44d17e2 with an empty home, ``.ci/run`` took
+32.5 minutes (run ci-44d17e2), against 35 minutes for the landing before; its
+bench (15 of 15), coverage, mutants (26 of 30, 19 of 20), the floorplan
+check, the UPF check, ``signoff run --early`` and every failure case passed.
+The flow group alone is about 24 minutes (synthesis 7, floorplan to pins 8,
+global placement 3, then the checks and the early run side by side), so the
+aim of 20 minutes is not met. CI's sub-make now runs four jobs.
+
+RTL comparison on route-4
+-------------------------
+
+Run rtl-route4 is ``signoff run --only rtl,equiv`` (2 jobs) with a scratch
+copy of the configuration whose ``[files]`` name route-4's synthesis and its
+database after the tree's repair (``4_2_cts_repair.odb``); routing does not
+change the logic. equiv passes (6 of 6). Every rtl item passes: the only
+failure is the pending row for the 16 ingress registers, under which nothing
+fails any more, so the row is removed. The check notes that 9 of 38,922
+compare points (``twiddle_q[15]`` of the multipliers) rest on 20,000 random
+cycles rather than a proof.

@@ -38,7 +38,7 @@ gives what it reached.
 | Testbench on RTL and netlists | every run passes | 15 of 15 bench items on the RTL of 33c8783; gatesim 22 of 22 on route-2 | ci-44d17e2; signoff-2 |
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | ci-44d17e2 |
 | Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (25,114 of 27,186 bits) | ci-44d17e2; `make toggle-coverage` on 89a7e8f |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv passes; rtl open on 16 ingress registers that read a register that the ROM reading of a lookup made | signoff-3a, signoff-3c |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv and every rtl item pass on route-4's netlist after the tree (9 of 38,922 compare points rest on 20,000 random cycles); on route-3 rtl was open on 16 ingress registers | rtl-route4 (`--only rtl,equiv` on route-4's 4_2 database); signoff-3a |
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-3 |
 | UPF against the layout | the project's check passes, and fails on a wrong element | passes on route-4's placed database; fails on route-3's final one (cells the flow added named in the other domain's scope) | check-upf |
 | Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.9%); 0 router violations; routing passes | route-3, signoff-3b |
@@ -72,9 +72,10 @@ Closed:
   route-3).
 
 Open (each stands in signoff/pending with its cause and fix):
-- Setup, hold, slew, clock pins and rtl as in the table. Route-4 carries a fix
-  at the cause of each (the record of route-4 lists them) and has not been
-  judged by sign-off.
+- Setup, hold, slew and clock pins as in the table. Route-4 carries a fix at
+  the cause of each (the record of route-4 lists them) and has not been
+  judged by sign-off. Its rtl fix is judged: every rtl item passes on its
+  netlist after the tree (run rtl-route4), so that pending row is removed.
 - check-upf fails on route-3's final database; route-4 names added cells into
   their domain's scope.
 - The whole sign-off has not run on route-3 or route-4, so
