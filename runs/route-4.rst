@@ -140,6 +140,39 @@ Flow results
      - no overflow, 24.6%, 1,094,568 um; setup -53.3 ps, hold -27.8 ps
        (``scan_en`` pins, flow mode)
 
+The clock report of 4_2's database (``scripts/clock_report.tcl``, func,
+placement estimate) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion min/mean/max (ps)
+     - skew (ps)
+     - port registers beyond 44.4 ps
+     - ``aclk`` mean (ps)
+   * - SS
+     - 522.7 / 585.3 / 639.1
+     - 116.3
+     - 0 of 517 (worst +35.9)
+     - 533.0
+   * - TT
+     - 410.3 / 454.5 / 495.3
+     - 84.9
+     - 0 of 517 (worst +27.2)
+     - 400.6
+   * - FF
+     - 346.6 / 380.8 / 414.5
+     - 67.9
+     - 0 of 517 (worst +25.1)
+     - 329.5
+
+The worst slew on the tree is at the input of the first buffer behind the
+``clk`` port (``u_domain_clock_gate/wire2306/A``, 103.7 ps at TT), which
+the port's driving cell reaches over some 72 um of wire. Sign-off's limit
+binds register clock pins; the report's own check flags every pin of the
+tree, so it fails there.
+
 The worst setup path after 4_2 runs from ``tap_tready`` through the core's
 ``last_tap`` and ``abort_taken`` into the second smoother's ``start``, which
 clears ``range_q``, ``range_h`` and the tone counters, and its capture
