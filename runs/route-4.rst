@@ -236,3 +236,18 @@ failure is the pending row for the 16 ingress registers, under which nothing
 fails any more, so the row is removed. The check notes that 9 of 38,922
 compare points (``twiddle_q[15]`` of the multipliers) rest on 20,000 random
 cycles rather than a proof.
+
+Routed ECO on route-3's detailed route
+--------------------------------------
+
+The new routed ECO ran once in a scratch folder on route-3's detailed route
+(4 threads), with an SDC that then cut every path from the test controls,
+close to the func mode that the ECO now uses. After the flavour swaps (the
+same 138 as route-3's), repair on the extracted wires fixed 90 slew
+violations (133 buffers, 21 resized cells, 10% margin) and 90 hold endpoints
+to +5.1 ps with 88 delay cells (5 ps margin). The 242 changed cells were
+legalized with the rest locked, and 425 nets were rerouted: the router's
+first pass left 2,207 markers, the second 56, and it ended with none after
+41.8 minutes (peak 24.7 GB). The stage then stopped at its constraint check,
+because that SDC left the SE pins unconstrained; the SDC was set back and
+the ECO reads sign-off's func mode instead, which passes the check.
