@@ -4,8 +4,13 @@ source [file join [file dirname [info script]] late.tcl]
 open_late_stage
 
 # Route
+# Route-4's route was down to two markers after 24 iterations (71 minutes on
+# 14 threads) and kept one after 43, with later iterations of up to 12
+# minutes each. The route stops after 30, and the routed ECO reroutes the
+# nets of any marker left.
+set detail_route_iterations 30
 set drc_report $env(FLOW_BUILD)/reports/5_2_detail_route.drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $detail_route_iterations -verbose 1} message]} {
   flow_fail "detailed route stopped: $message"
 }
 puts "flow: [route_violations $drc_report] routing violations after detailed route"
