@@ -221,9 +221,19 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - `Fourth route: closure by violation class <route-4.rst>`_
+   * - ci-d646a35
+     - d646a35
+     - CI from a clean clone, 24.7 minutes, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Fourth route: closure by violation class <route-4.rst>`_
    * - route-4
-     - 33c8783 (scripts of 4d8f885 onward)
-     - see record
+     - 33c8783 (scripts of 4d8f885 to 44d17e2)
+     - global route; detailed route stopped at iteration 52 (1 marker)
      - -49.0 (placement)
      - -0.64
      - 

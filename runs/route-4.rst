@@ -2,10 +2,12 @@
 Fourth route: closure by violation class
 ========================================
 
-Run route-4 builds the RTL of commit 33c8783 from synthesis to GDS in
-``build/flow4`` with the scripts of commits 4d8f885 to the commit that adds this record:
-synthesis to global routing with 8 threads, detailed routing and the routed
-ECO with 14. It is the first of the closure attempts that follow
+Run route-4 builds the RTL of commit 33c8783 in ``build/flow4`` with the
+scripts of commits 4d8f885 to 44d17e2 and the ROUTE_THREADS setting of the
+commit after: synthesis to global routing on 8 threads, detailed routing on
+14. It reached global routing; its detailed route was stopped (below), so
+it has no final database and no sign-off yet. It is the first of the
+closure attempts that follow
 route-3 and its partial sign-off runs (signoff-3a to 3c). Each class of miss
 was traced to its cause first, and every fix that could be justified went
 into this one run.
@@ -216,6 +218,37 @@ lines of the make logs):
      - 8
      - 947
 
+Detailed routing did not end. It was down to 2 markers (M3 spacing) at
+iteration 24, 71 minutes in, and to 1 from iteration 43 on, while its later
+iterations took up to 12 minutes each; it was stopped at iteration 52 after
+about 125 minutes, so no database of it was written. The detailed route now
+stops after 30 iterations and the routed ECO reroutes the nets of the
+markers left.
+
+.. list-table:: Route-4 detailed route, markers by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 4
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+     - 43
+     - 52
+   * - Markers
+     - 30,944
+     - 422
+     - 176
+     - 37
+     - 14
+     - 4
+     - 2
+     - 1
+     - 1 (stopped)
+
 CI now stops the flow at ``3_2_scan`` and runs the RTL checks beside it.
 From a clean clone of commit 44d17e2 with an empty home, ``.ci/run`` took
 32.5 minutes (run ci-44d17e2), against 35 minutes for the landing before; its
@@ -223,7 +256,9 @@ bench (15 of 15), coverage, mutants (26 of 30, 19 of 20), the floorplan
 check, the UPF check, ``signoff run --early`` and every failure case passed.
 The flow group alone is about 24 minutes (synthesis 7, floorplan to pins 8,
 global placement 3, then the checks and the early run side by side), so the
-aim of 20 minutes is not met. CI's sub-make now runs four jobs.
+aim of 20 minutes is not met. With four jobs in CI's sub-make, the CI run
+of commit d646a35 (ci-d646a35, clean clone, empty home) took 24.7 minutes,
+and every part of it passed.
 
 RTL comparison on route-4
 -------------------------

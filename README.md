@@ -19,9 +19,10 @@ through the flow of commits 7a417e8 to be6aa7e, in three partial runs
 (signoff-3a, signoff-3b and signoff-3c, each `signoff run --only`). The whole
 run signoff-2 judged route-2, and its figures are the record in
 `runs/signoff.csv`. Route-4, which carries a fix for each class of miss
-below (RTL of commit 33c8783, flow of commits 4d8f885 onward), is being
-built and has not been judged by sign-off; its record in `runs/route-4.rst`
-gives what it reached.
+below (RTL of commit 33c8783, flow of commits 4d8f885 to 44d17e2), reached
+global routing; its detailed route was stopped with one marker left after
+52 iterations, so it has no final database and has not been judged by
+sign-off. Its record in `runs/route-4.rst` gives what it reached.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -87,8 +88,11 @@ Open (each stands in signoff/pending with its cause and fix):
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
   the block's outputs is optimistic there (up to 149.5 ps at SS on route-3).
-- CI takes 32.5 minutes from a clean clone (run ci-44d17e2), against an aim
+- CI takes 24.7 minutes from a clean clone (run ci-d646a35), against an aim
   of 20.
+- Route-4's detailed route did not end: two M3 spacing markers held through
+  its later iterations. The route now stops after 30 iterations, and the
+  routed ECO reroutes the nets that its report names.
 
 ## Documents
 
@@ -117,8 +121,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply (`check-flow-faults` plants each of these once). On
 that database it then runs the floorplan and scan check, the UPF check
 (`check-upf-placed`) and `signoff run --early`, each with its failure case,
-and the SPEF comparison's failure case. The CI run of commit 44d17e2 took
-32.5 minutes from a clean clone, against an aim of 20.
+and the SPEF comparison's failure case. The CI run of commit d646a35 took
+24.7 minutes from a clean clone (run ci-d646a35), against an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
