@@ -30,15 +30,15 @@ sign-off. Its record in `runs/route-4.rst` gives what it reached.
 | Hold at every corner | slack >= 0 | -29.4 ps at FF (16 endpoints, scan inputs); -20.7 ps at SS and -19.2 ps at TT on `tone_tdata[2]` | signoff-3a on route-3 |
 | Slew | Liberty and SDC limits | 104 pins over 320 ps at SS, worst 400.5 ps; none at TT and FF | signoff-3a on route-3 |
 | Clock pins | 60 ps slew at TT, port registers within 5% of the period | 36 pins over (87.2 ps); 6 of 517 port registers over (59.5 ps) | signoff-3a on route-3 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | ci-44d17e2 on the RTL of 33c8783 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | ci-d646a35 on the RTL of 33c8783 |
 | Cells (the specification's estimate) | about 50,000 | 113,600 after synthesis (2.3 times) and 121,929 in the final layout, without the 8 SRAMs, taps and fillers; route-4 has 112,582 after synthesis | route-3; route-4 |
 | Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | size passed on route-2 and was not run on route-3 or route-4 | signoff-2 |
 | SLVT share | at most 25% of cells | 22.0% after placement, 21.2% after the routed ECO | route-3 |
 | Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | core 106.11 x 477.63 um (die 107.19 x 478.71 um, 51,312 um2), 51.4% at the floorplan | route-3, route-4 |
 | Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: 1.51% (10.6 mV); own analysis under the workload: VDD_SW 2.84% (17.90 mV), VDD_AON 1.15%, VSS 2.47% | signoff-2 on route-2; `make ir-final` on route-3 |
-| Testbench on RTL and netlists | every run passes | 15 of 15 bench items on the RTL of 33c8783; gatesim 22 of 22 on route-2 | ci-44d17e2; signoff-2 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | ci-44d17e2 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (25,114 of 27,186 bits) | ci-44d17e2; `make toggle-coverage` on 89a7e8f |
+| Testbench on RTL and netlists | every run passes | 15 of 15 bench items on the RTL of 33c8783; gatesim 22 of 22 on route-2 | ci-d646a35; signoff-2 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | ci-d646a35 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% | ci-d646a35 |
 | Netlist against synthesis and RTL | equiv and rtl pass | equiv and every rtl item pass on route-4's netlist after the tree (9 of 38,922 compare points rest on 20,000 random cycles); on route-3 rtl was open on 16 ingress registers | rtl-route4 (`--only rtl,equiv` on route-4's 4_2 database); signoff-3a |
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-3 |
 | UPF against the layout | the project's check passes, and fails on a wrong element | passes on route-4's placed database; fails on route-3's final one (cells the flow added named in the other domain's scope) | check-upf |
