@@ -286,3 +286,20 @@ first pass left 2,207 markers, the second 56, and it ended with none after
 41.8 minutes (peak 24.7 GB). The stage then stopped at its constraint check,
 because that SDC left the SE pins unconstrained; the SDC was set back and
 the ECO reads sign-off's func mode instead, which passes the check.
+
+Own checks on route-4's netlist after the tree
+----------------------------------------------
+
+Run netlist-checks-route4 is ``make netlist-checks`` on route-4's database
+after the tree's repair and a netlist written from it without physical cells
+(the final netlist does not exist yet), with the cells that the flow added
+already renamed into their domain's scope. The crossing check passes on the
+database and the netlist (2,784 cells on ``VDD_AON``, 123,281 on
+``VDD_SW``, all 978 cells on always-on nets in PD_AON, every switched signal
+into always-on logic through a clamp) and catches both planted faults on
+each; sim-power-x (checked at 409.4 ns) and sim-reset-x (87.2 ns) pass and
+their planted faults are caught, and sim-scan passes (1,742 shift cycles
+through 9 chains, 17,466.6 ns) and catches its planted fault. check-upf
+passes on the same database
+(2,784 and 123,281 cells, 164 clamps), where route-3's final database
+failed.

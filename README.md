@@ -40,8 +40,8 @@ sign-off. Its record in `runs/route-4.rst` gives what it reached.
 | Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | ci-d646a35 |
 | Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% | ci-d646a35 |
 | Netlist against synthesis and RTL | equiv and rtl pass | equiv and every rtl item pass on route-4's netlist after the tree (9 of 38,922 compare points rest on 20,000 random cycles); on route-3 rtl was open on 16 ingress registers | rtl-route4 (`--only rtl,equiv` on route-4's 4_2 database); signoff-3a |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-3 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes on route-4's placed database; fails on route-3's final one (cells the flow added named in the other domain's scope) | check-upf |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | crossing check (database and netlist), sim-power-x, sim-reset-x, sim-scan pass; each -fail target caught its fault | netlist-checks on route-3; the same on route-4's netlist after the tree (netlist-checks-route4) |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes on route-4's placed database and its database after the tree; fails on route-3's final one (cells the flow added named in the other domain's scope) | check-upf |
 | Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.9%); 0 router violations; routing passes | route-3, signoff-3b |
 | DRC and LVS | SIGNOFF PASS | lvs and drc pass every judged item (drc on 108 of 539 windows) | signoff-3a, signoff-3b |
 
