@@ -1,6 +1,7 @@
 # Static IR analysis at placement
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] ir_common.tcl]
 open_stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -87,36 +88,10 @@ foreach name {VDD_SW VDD_AON} {
 }
 
 # Write the bump sources
-# Every pin box of a supply port is one bump's landing on one M9 strap, and
-# becomes a source of its own width.
 foreach name {VDD_AON VDD_SW VSS} {
-  set file $reports/$name.vsrc
-  set channel [open $file w]
-  set count 0
-  set volts [expr {$name eq "VSS" ? 0.0 : $supply_volts}]
-  foreach pin [[$block findBTerm $name] getBPins] {
-    foreach box [$pin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
-      puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-      incr count
-    }
-  }
-  close $channel
-  if {!$count} {
-    flow_fail "$name has no bump pins"
-  }
-  puts "flow: $name fed at $count sources from $file"
+  write_bump_sources $name $reports/$name.vsrc $supply_volts
 }
-
-# Record the outline and supply for the maps
-set die [$block getDieArea]
-set channel [open $reports/setup.txt w]
-puts $channel "die_width [expr {[$die xMax] / double($dbu)}]"
-puts $channel "die_height [expr {[$die yMax] / double($dbu)}]"
-puts $channel "supply $supply_volts"
-close $channel
+write_map_setup $reports/setup.txt $supply_volts
 
 # Analyze each rail from its bumps
 puts "flow: static IR at placement, vectorless activity $activity, busy banks $busy_banks at [expr {1e3 * $bank_power}] mW"

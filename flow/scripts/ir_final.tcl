@@ -1,6 +1,7 @@
 # Static IR drop of a routed database under the workload
 
 source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] ir_common.tcl]
 
 # Read the routed design
 set start [clock seconds]
@@ -216,40 +217,11 @@ foreach name {VDD_SW VDD_AON VSS} {
 }
 
 # Write the bump sources
-# Every pin box of a supply port is one bump's landing on one M9 strap, and
-# becomes a source of its own width.
 foreach name {VDD_SW VDD_AON VSS} {
-  set channel [open $reports/$name.vsrc w]
-  set count 0
-  set volts [expr {$name eq "VSS" ? 0.0 : $supply_volts}]
-  set bterm [$block findBTerm $name]
-  if {$bterm ne "NULL"} {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set size [expr {min([$box getDX], [$box getDY]) / double($dbu)}]
-        puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
-        lappend bumps($name) [list $x $y]
-        incr count
-      }
-    }
-  }
-  close $channel
-  if {!$count} {
-    flow_fail "$name has no bump pins, so its grid has no source"
-  }
-  set sources($name) $count
-  puts "flow: $name fed at $count sources from $reports/$name.vsrc"
+  set bumps($name) [write_bump_sources $name $reports/$name.vsrc $supply_volts]
+  set sources($name) [llength $bumps($name)]
 }
-
-# Record the outline and supply for the maps
-set die [$block getDieArea]
-set channel [open $reports/setup.txt w]
-puts $channel "die_width [expr {[$die xMax] / double($dbu)}]"
-puts $channel "die_height [expr {[$die yMax] / double($dbu)}]"
-puts $channel "supply $supply_volts"
-close $channel
+write_map_setup $reports/setup.txt $supply_volts
 
 # Analyze each rail from its bumps
 set summary [open $reports/summary.txt w]
