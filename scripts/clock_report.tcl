@@ -39,22 +39,7 @@ sta::worst_slack_cmd max
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set failures 0
 
-# Registers on port paths: the endpoints that the input ports reach and the
-# startpoints of up to five paths to each output port
-set port_registers {}
-# Each search frees the paths of the one before, so each is read at once.
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 5 -unique_paths_to_endpoint] {
-  set pin [get_property $path_end startpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
+set port_registers [port_registers]
 puts "clock-report: [dict size $port_registers] registers on port paths"
 
 foreach clock [all_clocks] {

@@ -46,19 +46,7 @@ estimate_parasitics -placement
 set port_skew_margin 15
 set port_delay_buffer BUFx4f_ASAP7_75t_L
 set port_delays 0
-set port_registers {}
-foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
-foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 5 -unique_paths_to_endpoint] {
-  set pin [get_property $path_end startpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
-}
+set port_registers [port_registers]
 set port_window [expr {0.05 * [get_property [get_clocks clk] period] - $port_skew_margin}]
 for {set pass 1} {$pass <= 3} {incr pass} {
   lassign [::clock_arrival::measure clk] name pins means

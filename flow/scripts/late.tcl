@@ -352,6 +352,27 @@ proc check_routed_nets {} {
   }
 }
 
+proc port_registers {} {
+  # Registers on port paths, as a dict of names
+  # They are the endpoints that the input ports reach and the startpoints of
+  # up to five paths to each output port. Each search frees the paths of the
+  # one before, so each is read at once.
+  set registers {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 5 -unique_paths_to_endpoint] {
+    set pin [get_property $path_end startpoint]
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $registers
+}
+
 proc clock_tree_pins {port} {
   # List the pins from a clock port through buffers, inverters and gates to the sinks
   set found {}
