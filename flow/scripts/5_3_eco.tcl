@@ -113,11 +113,9 @@ foreach inst [dict values $changed] {
 }
 
 # Reroute the nets of the detailed route's last violations too
-# In run route-4 two M3 spacing markers outlived 64 router iterations.
+# In run route-4 one M3 spacing marker outlived 52 router iterations.
 set route_report $env(FLOW_BUILD)/reports/5_2_detail_route.drc.rpt
-if {![file exists $route_report]} {
-  flow_fail "no violation report $route_report"
-}
+set markers [route_violations $route_report]
 set channel [open $route_report]
 set marked 0
 foreach line [split [read $channel] "\n"] {
@@ -137,7 +135,6 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
-set markers [route_violations $route_report]
 puts "flow: [dict size $rerouted] nets rerouted, $marked of them for the $markers markers of the detailed route"
 if {$markers && !$marked} {
   puts "flow: note: no net named in $route_report, so its markers are left to the router"
