@@ -73,13 +73,13 @@ proc worst_pin_slack {cell side} {
   return $worst
 }
 
-proc swap_on_misses {side flavour floor limit} {
-  # Swap the cells along each missing path, and return the swaps
+proc swap_on_misses {side flavour floor limit {target 0}} {
+  # Swap the cells along each path under the target slack, and return the swaps
   # Paths are read first and slacks next, since a timing query frees the
   # paths and each swap starts a new update.
   set other_side [expr {$side eq "max" ? "min" : "max"}]
   set pins {}
-  foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
     foreach point [get_property $end points] {
       lappend pins [get_property $point pin]
     }
@@ -117,11 +117,16 @@ proc swap_on_misses {side flavour floor limit} {
 
 set eco_rounds 4
 set eco_hold_floor 10
+# Setup paths are swapped up to this slack (ps), not just to zero
+# Route-3's ECO brought its worst setup path to 0.0 ps in the flow, and
+# sign-off read -0.6 ps on it (runs signoff-3a and compare-timing), so the
+# swaps leave room for the difference between the two timers.
+set eco_setup_target 5
 set counts [vt_counts]
 set slvt_cells [dict get $counts SL]
 set slvt_cap [expr {int(($slvt_limit - 0.005) * [dict get $counts total])}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set setup_swaps [swap_on_misses max SL $eco_hold_floor $slvt_cap]
+  set setup_swaps [swap_on_misses max SL $eco_hold_floor $slvt_cap $eco_setup_target]
   set hold_swaps [swap_on_misses min R $eco_setup_floor $slvt_cap]
   lappend swapped {*}$setup_swaps {*}$hold_swaps
   puts [format "flow: flavour round %d: %d cells to SLVT on setup misses, %d to RVT on hold misses, setup %.1f ps, hold %.1f ps" \
