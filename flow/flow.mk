@@ -193,7 +193,7 @@ check-correlate-fail:
 	  --clock-nets /dev/null > /dev/null 2>&1; then echo "check-correlate-fail: a bad SPEF was read"; exit 1; \
 	else echo "check-correlate-fail: the bad SPEF was refused"; fi
 
-# Picture of the routed design
-route-picture: $(DB)/5_2_detail_route.odb
+# Picture of the final layout
+route-picture: $(DB)/6_final.odb
 	cd $(PROJECT_ROOT) && DATABASE=$< BOXES=$(REPORTS)/route_boxes.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
 	cd $(PROJECT_ROOT) && $${PYTHON_EXE:-python3} scripts/layout_picture.py $(REPORTS)/route_boxes.txt runs/route.png

@@ -1,6 +1,7 @@
 # Routed ECO
 
 source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] 5_3_eco_names.tcl]
 
 # Time in sign-off's func mode
 # The flow's own mode leaves scan_en timed for hold, which no sign-off mode
@@ -24,7 +25,9 @@ if {![file exists $swaps]} {
 }
 
 # Swap the cells
+# The names are cleaned as in the measuring session, whose swap list uses them.
 open_late_stage
+clean_escaped_names
 set block [ord::get_db_block]
 set file [open $swaps]
 set count 0
@@ -154,6 +157,7 @@ if {$violations} {
 }
 
 # Check the stage
+check_escaped_names
 check_routed_nets
 check_macros
 check_supplies cells
