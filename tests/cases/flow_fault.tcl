@@ -44,6 +44,13 @@ switch $fault {
     }
     check_supplies
   }
+  escaped {
+    # Give one cell the escaped underscore that the routed ECO must clean
+    source flow/scripts/5_3_eco_names.tcl
+    set inst [lindex [$block getInsts] 0]
+    $inst rename "[$inst getName]\\_fault"
+    check_escaped_names
+  }
   default {
     puts "flow-fault: unknown fault $fault"
     exit 2
