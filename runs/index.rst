@@ -232,12 +232,35 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - `Fourth route: closure by violation class <route-4.rst>`_
    * - route-4
-     - 33c8783 (scripts of 4d8f885 to 44d17e2)
-     - global route; detailed route stopped at iteration 52 (1 marker)
+     - 33c8783 (scripts of 4d8f885 to 5a3d79a)
+     - GDS; first detailed route stopped at iteration 52, second ended at
+       30 with 2 markers, cleared by the routed ECO
      - -49.0 (placement)
      - -0.64
-     - 
+     - -55.3 ps flow mode (scan_en)
      - 0 (global route)
-     - 
+     - 0
      - 14,725 (synthesis)
+     - `Fourth route: closure by violation class <route-4.rst>`_
+   * - signoff-4
+     - 5a3d79a (route-4's final database)
+     - ``make signoff``: whole sign-off with record (FAIL: clocks' pending
+       row unneeded; slack and electrical open), own checks, IR, hand-off
+     - +8.3
+     - 0
+     - -5.3 ps (1 endpoint, FF)
+     - 0
+     - drc and lvs pass
+     - 16,095
+     - `Fourth route: closure by violation class <route-4.rst>`_
+   * - clock-report-route4
+     - 5a3d79a (route-4's final database)
+     - ``make clock-report``: 0 of 517 port registers over 44.4 ps at any
+       corner; clk skew 136.9/104.0/85.6 ps at SS/TT/FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
      - `Fourth route: closure by violation class <route-4.rst>`_

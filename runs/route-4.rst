@@ -3,11 +3,13 @@ Fourth route: closure by violation class
 ========================================
 
 Run route-4 builds the RTL of commit 33c8783 in ``build/flow4`` with the
-scripts of commits 4d8f885 to 44d17e2 and the ROUTE_THREADS setting of the
-commit after: synthesis to global routing on 8 threads, detailed routing on
-14. It reached global routing; its detailed route was stopped (below), so
-it has no final database and no sign-off yet. It is the first of the
-closure attempts that follow
+scripts of commits 4d8f885 to 44d17e2: synthesis to global routing on 8
+threads, detailed routing on 14. Its first detailed route was stopped
+(below). The second pass (scripts of commit 5a3d79a, which changed
+``late.tcl`` and so reran the tree, its repair and global routing) reached
+GDS: the detailed route stopped after its 30 iterations with 2 markers, the
+routed ECO cleared them, and ``make signoff`` ran on the final database
+(run signoff-4, below). It is the first of the closure attempts that follow
 route-3 and its partial sign-off runs (signoff-3a to 3c). Each class of miss
 was traced to its cause first, and every fix that could be justified went
 into this one run.
@@ -141,6 +143,22 @@ Flow results
      - no overflow, 24.9%, 1,107,014 um; setup -39.1 ps, hold -31.5 ps
      - no overflow, 24.6%, 1,094,568 um; setup -53.3 ps, hold -27.8 ps
        (``scan_en`` pins, flow mode)
+   * - detailed route
+     - 0 markers
+     - 2 markers after the 30 iterations (97.9 minutes on 14 threads, peak
+       22.1 GB); the stage's closing extraction stopped (below)
+   * - routed ECO, extracted, func mode
+     - setup 0.0 ps after 138 swaps
+     - setup +8.4 ps after 101 swaps (58 cells to SLVT, 43 to RVT), hold
+       -14.6 ps before repair; 31 slew buffers on 24 nets, 63 hold delay
+       cells (RSZ-0064: not every hold check reached its 5 ps margin); 187
+       nets rerouted, 4 of them for the detailed route's 2 markers; 0
+       markers after 4 router iterations (43.9 minutes for the stage)
+   * - final database (flow mode, extracted)
+     - setup +0.0 ps
+     - setup +8.3 ps; hold -55.3 ps, all but one on ``scan_en`` pins, which
+       no sign-off mode times (the other, ``sample_q[9]`` D, -7.6 ps); 17
+       pins over the 320 ps slew limit at SS (below)
 
 The clock report of 4_2's database (``scripts/clock_report.tcl``, func,
 placement estimate) gives:
@@ -181,6 +199,157 @@ clears ``range_q``, ``range_h`` and the tone counters, and its capture
 registers' clock came 34 ps ahead of the mean. Route-3 closed the same path
 in the routed ECO (+3.9 ps at sign-off), so no change was made for it here.
 
+Second pass, detailed route to GDS
+----------------------------------
+
+The detailed route wrote its database and then stopped in its closing
+timing report: OpenSTA's SPEF reader refused the extraction that the stage
+had just written (STA-1670) at ``u_core/clkbuf_0_u_core\_u_output\__2645_``.
+The tree names a buffer after the net it drives, here
+``u_core/u_output/_2645_`` with its separators escaped, and
+``name_by_domain`` (``late.tcl``), which moves each added cell into its
+domain's scope by turning every ``/`` of its name into ``_``, turned the
+escaped separators into ``\_``, an escape that the reader does not take.
+577 names had it. Both sessions of the routed ECO now drop that backslash
+before anything else and the stage fails if one is left
+(``5_3_eco_names.tcl``, with a planted fault in ``check-flow-faults``).
+``name_by_domain`` itself is not corrected yet, since that would run the
+tree, its repair and both routes again; the routed ECO's cleaning stands
+in until the next run from the tree.
+
+Setup after the tree's repair (-100.3 ps) came mostly from one hold delay
+cell. Read on route-4's global route with the placement estimate in func
+mode, 143 of the 206 failing setup endpoints passed through
+``u_core/u_output/hold5833``, an HB4xp67 (RVT) that 4_2's hold repair put
+on the ``tap_tready`` input's shared net, where it costs 146 ps at SS. Its
+hold slack is +69.2 ps at FF in func mode and in the flow's own mode, so
+the cell is no longer needed there; 4_2's hold repair had raised the setup
+misses' total from -3.43 to -7.76 ns. The routed ECO's flavour swaps made
+up the loss on route-4 (the cell became SLVT), and they now swap setup
+paths up to +5 ps rather than to zero, since route-3's ECO stopped at
+0.0 ps where sign-off read -0.6 ps. A scratch measuring session on the
+global route (placement estimate) went from -93.4 to +7.4 ps with 102
+swaps at that target; the ECO on the extracted route ended at +8.4 ps.
+Taking out hold cells that a later step left with more hold slack than
+their own delay is a fix for the next run from the tree.
+
+The final database has 17 pins over the 320 ps slew limit at SS in the
+flow's report, worst 367.1 ps at ``u_core/g_bank[7].u_bank_port/_1494_/A``.
+Each is a constant net: a tie cell drives a BUFx2 of the output unit
+(``_5096_``), whose output runs to the same gate in four banks along the
+strip. The placement repair gives every tied pin its own tie cell, but
+here the tie's one load is the buffer, and ``repair_design`` leaves
+constant nets alone, at 4_2 and in the routed ECO. Sign-off's reading of
+these pins is in run signoff-4.
+
+The whole flow of route-4 from synthesis to GDS adds up to about 4.0 hours
+of stage time (the first pass's synthesis to global placement and the
+second pass's tree onwards), of which the detailed route is 1.6 hours and
+the routed ECO 0.7.
+
+Sign-off of route-4 (signoff-4)
+-------------------------------
+
+Run signoff-4 is ``make signoff`` on route-4's final database at commit
+5a3d79a: the whole ``signoff run --record`` (10 jobs, 83 minutes), beside
+the project's own checks and the IR and hand-off group. Its figures are the
+record in ``runs/signoff.csv``. The verdict is SIGNOFF FAIL, on the clocks
+check alone, because the pending row for clocks has nothing left under it;
+slack and electrical stay open with one miss each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-3 (signoff-3a)
+     - route-4 (signoff-4)
+   * - setup, SS
+     - -0.6 ps (2 endpoints, ICG enable)
+     - +8.3 ps (``u_core/u_output/tap_tdata[86]`` D), every mode
+   * - hold
+     - -29.4 ps FF, -20.7 ps SS, -19.2 ps TT
+     - -5.3 ps at FF at one endpoint (``tone_tdata[9]`` to
+       ``u_core/sample_q[9]`` D); +16.1 ps TT, +31.8 ps SS
+   * - output budgets
+     - met
+     - setup +57.9 ps (``axil_arready``, SS), hold +36.2 ps
+       (``axil_bvalid``, FF)
+   * - slew at SS
+     - 104 pins over, worst 400.5 ps
+     - 17 pins over, worst 367.0 ps, all on constant nets; none at TT or FF
+   * - clock-pin slew at TT
+     - 36 pins over, worst 87.2 ps
+     - 0 of 12,429 over, worst 58.5 ps
+   * - port registers against the ``clk`` mean
+     - 6 of 517 over 44.4 ps at SS
+     - 0 of 517, worst 41.9 ps at SS and 32.3 ps at TT
+   * - rtl, equiv, gatesim, crossings
+     - rtl open (16 registers)
+     - pass (rtl 7 of 7, gatesim 22 of 22)
+   * - drc and lvs
+     - pass (drc on 108 of 539 windows)
+     - pass; drc ran 258 rules on 108 of 539 windows, leaving 67,307
+       markers in 16 rules that stock blocks break too unjudged; lvs 7 of
+       7 (metal and vias traced to the cells' pins, no device extraction
+       in the kit)
+   * - ir (sign-off)
+     - not run
+     - VDD_SW 1.60%, VSS 1.37%, VDD_AON 0.72% (bar 2.4%)
+   * - cells, buffers and ties aside
+     - not run
+     - 101,790 (bar 150,000)
+
+The hold miss is a tone input at the west edge. Sign-off gives it 214 ps
+of setup slack at SS, so a delay cell fits. The routed ECO's hold repair
+saw it and stopped short (RSZ-0064: not every hold check within its 5 ps
+margin), and the flow's final report read the same endpoint at -7.6 ps.
+The slew misses are the constant nets described above, which repair
+leaves alone. The own checks on the same netlist all pass: the crossing
+check (1,016 always-on and 121,346 switched cells, 164 clamps, 979 cells on
+always-on nets), sim-power-x, sim-reset-x and sim-scan (9 chains, 1,742
+shift cycles), check-upf (route-3's final database had failed it) and the
+pin map, each failure case caught. ``make ir-final`` under the workload
+reads VDD_SW 18.03 mV (2.86%), VDD_AON 6.71 mV (1.07%) and VSS 14.41 mV
+(2.29%) at 85.5 mW with the 1.25 margin. The hand-off views read back, with
+450 port checks within 3.2 ps of flat timing at every corner and all 12
+planted faults caught.
+
+The clock report of the final database (run clock-report-route4, func,
+extracted) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion min/mean/max (ps)
+     - skew (ps)
+     - port registers beyond 44.4 ps
+     - ``aclk`` mean (ps)
+   * - SS
+     - 412.8 / 494.4 / 549.7
+     - 136.9
+     - 0 of 517 (worst +41.9)
+     - 528.9
+   * - TT
+     - 316.0 / 377.4 / 420.0
+     - 104.0
+     - 0 of 517 (worst +32.3)
+     - 397.6
+   * - FF
+     - 261.3 / 311.9 / 346.9
+     - 85.6
+     - 0 of 517 (worst +28.3)
+     - 327.3
+
+Its own check flags 130.1 ps of slew at the input of a leaf buffer
+(``u_core/clkbuf_leaf_6_dom_clk/A``), a tree pin; sign-off's limit binds
+register clock pins, which pass (58.5 ps at TT).
+
+Fixes for the next run, not run yet: the placement repair removes the
+buffers behind tie cells (commit a2d0770), and ``name_by_domain`` writes
+clean names. A delay cell at the D pin of each endpoint that the routed
+ECO's hold repair leaves (``insert_buffer -load_pins``) is not written yet.
+
 Run time and CI
 ---------------
 
@@ -217,6 +386,24 @@ lines of the make logs):
    * - global route (5_1)
      - 8
      - 947
+   * - second pass: clock tree (4_1), its repair (4_2), global route (5_1)
+     - 8
+     - 324, 961, 827
+   * - detailed route (5_2)
+     - 14
+     - 5,873
+   * - routed ECO (5_3)
+     - 14
+     - 2,633
+   * - fill (5_4)
+     - 8
+     - 511
+   * - final views and extraction (6_final)
+     - 8
+     - 819
+   * - GDS merge
+     - 1
+     - about 95
 
 Detailed routing did not end. It was down to 2 markers (M3 spacing) at
 iteration 24, 71 minutes in, and to 1 from iteration 43 on, while its later
