@@ -47,7 +47,10 @@ $(STAMPS)/1_synth: FORCE
 $(DB)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(DB) $(LOGS)
 	$(ORFS) clean_synth
-	$(TIME) $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(LOGS)/1_synth.log
+	# Run the two steps one after the other: under make -j the platform's
+	# make started do-yosys before canonicalization had written its input
+	$(ORFS) do-yosys-canonicalize 2>&1 | tee $(LOGS)/1_synth_canonicalize.log
+	$(TIME) $(ORFS) do-yosys 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(SYNTH_NETLIST) $@
 
 synth: $(DB)/1_synth.v
