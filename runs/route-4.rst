@@ -345,10 +345,60 @@ Its own check flags 130.1 ps of slew at the input of a leaf buffer
 (``u_core/clkbuf_leaf_6_dom_clk/A``), a tree pin; sign-off's limit binds
 register clock pins, which pass (58.5 ps at TT).
 
+``make compare-timing`` on the same database (func mode, the flow's
+timing with the final extraction against sign-off's tables) gives the two
+sides' worst endpoints. Setup agrees to 0.6 ps, and the ten worst are the
+same endpoints on both sides. Hold at SS agrees exactly. Hold at FF does
+not: on the first smoother's ``window_save`` registers the flow reads 5.2
+ps more slack than sign-off, so the routed ECO's 5 ps hold margin left them
+at +0.5 to +3.2 ps in sign-off.
+
+.. list-table:: Route-4, worst endpoints (make compare-timing, signoff-4)
+   :header-rows: 1
+
+   * - Check
+     - Endpoint
+     - Flow (ps)
+     - Sign-off (ps)
+   * - setup, SS
+     - ``u_core/u_output/tap_tdata[86]`` D
+     - 8.3
+     - 8.3
+   * - setup, SS
+     - ``g_smoother[1].u_smoother/read_tone[5]`` D
+     - 9.8
+     - 9.2
+   * - setup, SS
+     - ``u_core/tready_q`` D
+     - 13.5
+     - 12.9
+   * - hold, FF
+     - ``u_core/sample_q[9]`` D
+     - -7.6
+     - -5.3
+   * - hold, FF
+     - ``g_smoother[0].u_smoother/window_save[0][7]`` D
+     - 5.7
+     - 0.5
+   * - hold, FF
+     - ``g_smoother[0].u_smoother/window_save[3][13]`` D
+     - 5.1
+     - 3.2
+   * - hold, FF (flow's second)
+     - ``g_bank[7].u_sram/u_ram/wd_in[111]``
+     - 3.6
+     - 3.6
+   * - hold, SS
+     - ``u_crossbar/park_b_q[1][24]`` SI
+     - 31.8
+     - 31.8
+
 Fixes for the next run, not run yet: the placement repair removes the
 buffers behind tie cells (commit a2d0770), and ``name_by_domain`` writes
 clean names. A delay cell at the D pin of each endpoint that the routed
-ECO's hold repair leaves (``insert_buffer -load_pins``) is not written yet.
+ECO's hold repair leaves (``insert_buffer -load_pins``) is not written
+yet, and the ECO's hold margin at FF should cover the 5.2 ps by which the
+flow reads hold better than sign-off there.
 
 Run time and CI
 ---------------

@@ -75,7 +75,9 @@ Open:
 - Hold: -5.3 ps at FF at `u_core/sample_q[9]` from `tone_tdata[9]`, which
   the routed ECO's hold repair left with 214 ps of setup to spare. A delay
   cell at the D pin of each endpoint that the repair leaves is the fix; it
-  is not written yet.
+  is not written yet. At FF the flow reads up to 5.2 ps more hold slack
+  than sign-off (`make compare-timing`), so the ECO's 5 ps margin is too
+  small there.
 - Slew: 17 pins over at SS on constant nets, where a tie cell drives a
   BUFx2 that runs to four banks, and repair leaves constant nets alone. The
   placement repair removes those buffers from commit a2d0770 on; that
