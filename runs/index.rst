@@ -231,6 +231,17 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - `Fourth route: closure by violation class <route-4.rst>`_
+   * - ci-1dcb129
+     - 1dcb129
+     - CI from a clean clone, 28.9 minutes, passed (a2d0770 had failed on
+       a synthesis race)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Fourth route: closure by violation class <route-4.rst>`_
    * - route-4
      - 33c8783 (scripts of 4d8f885 to 5a3d79a)
      - GDS; first detailed route stopped at iteration 52, second ended at

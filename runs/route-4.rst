@@ -497,6 +497,14 @@ aim of 20 minutes is not met. With four jobs in CI's sub-make, the CI run
 of commit d646a35 (ci-d646a35, clean clone, empty home) took 24.7 minutes,
 and every part of it passed.
 
+A clean clone of commit a2d0770 then failed after 4.4 minutes: under CI's
+``make -j 4`` the platform's make ran ``do-yosys`` beside
+``do-yosys-canonicalize`` and stopped on the missing RTLIL file. Synthesis
+now calls the two steps one after the other (commit 1dcb129). CI of that
+commit (ci-1dcb129, clean clone, empty home) passed in 28.9 minutes, with
+the new planted fault of ``check-flow-faults`` caught; the grid and pin
+stages took 300 and 257 s there against 210 and 179 s in route-4.
+
 RTL comparison on route-4
 -------------------------
 

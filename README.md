@@ -98,7 +98,8 @@ Open:
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
   the block's outputs is optimistic there (up to 166.0 ps at SS).
-- CI takes about 25 minutes from a clean clone, against an aim of 20.
+- CI takes 28.9 minutes from a clean clone (run ci-1dcb129), against an
+  aim of 20.
 - Release 1.0 is not made: a third closure attempt comes first.
 
 ## Documents
@@ -128,8 +129,9 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply (`check-flow-faults` plants each of these once). On
 that database it then runs the floorplan and scan check, the UPF check
 (`check-upf-placed`) and `signoff run --early`, each with its failure case,
-and the SPEF comparison's failure case. The CI run of commit d646a35 took
-24.7 minutes from a clean clone (run ci-d646a35), against an aim of 20.
+and the SPEF comparison's failure case. The CI run of commit 1dcb129 took
+28.9 minutes from a clean clone with an empty home (run ci-1dcb129), against
+an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
