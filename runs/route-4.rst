@@ -210,12 +210,13 @@ The tree names a buffer after the net it drives, here
 ``name_by_domain`` (``late.tcl``), which moves each added cell into its
 domain's scope by turning every ``/`` of its name into ``_``, turned the
 escaped separators into ``\_``, an escape that the reader does not take.
-577 names had it. Both sessions of the routed ECO now drop that backslash
-before anything else and the stage fails if one is left
-(``5_3_eco_names.tcl``, with a planted fault in ``check-flow-faults``).
-``name_by_domain`` itself is not corrected yet, since that would run the
-tree, its repair and both routes again; the routed ECO's cleaning stands
-in until the next run from the tree.
+577 names had it. For route-4 both sessions of the routed ECO dropped that
+backslash before anything else (commit 530416b). Commit a2d0770 then
+corrected ``name_by_domain`` itself, which maps ``\/`` as a whole, and the
+ECO's cleaning step was taken out again; the routed ECO still fails on any
+such name (``5_3_eco_names.tcl``, with a planted fault in
+``check-flow-faults``). The corrected naming has not been run through the
+tree and routes yet.
 
 Setup after the tree's repair (-100.3 ps) came mostly from one hold delay
 cell. Read on route-4's global route with the placement estimate in func

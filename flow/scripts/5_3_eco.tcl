@@ -25,9 +25,7 @@ if {![file exists $swaps]} {
 }
 
 # Swap the cells
-# The names are cleaned as in the measuring session, whose swap list uses them.
 open_late_stage
-clean_escaped_names
 set block [ord::get_db_block]
 set file [open $swaps]
 set count 0
