@@ -3,40 +3,6 @@
 source [file join [file dirname [info script]] open.tcl]
 open_stage
 
-# Take out the buffers that pass a tie cell's constant
-# Synthesis put a BUFx2 behind some tie cells, whose output ran to the same
-# gate of four banks along the strip: 367 ps of slew at SS on route-4's final
-# database, since repair_design leaves constant nets alone. On route-4's
-# placed database 281 such buffers were found and remove_buffers kept 2 of
-# them (bits of the twiddle ROMs' outputs).
-proc tie_buffers {} {
-  # Names of the buffers whose input a tie cell drives
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
-          lappend names [$inst getName]
-        }
-      }
-    }
-  }
-  return $names
-}
-set names [tie_buffers]
-# remove_buffers without a name would strip every buffer
-if {[llength $names]} {
-  remove_buffers {*}$names
-}
-puts "flow: [llength $names] buffers behind tie cells, [llength [tie_buffers]] kept by remove_buffers"
-
 # Give every tied pin a tie cell of its own
 # Synthesis leaves one tie cell on up to 259 buffered pins (the read ports'
 # write data), and repair_design does not touch a constant net.

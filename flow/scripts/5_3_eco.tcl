@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] 5_3_eco_names.tcl]
+source [file join [file dirname [info script]] 5_3_eco_cells.tcl]
 
 # Time in sign-off's func mode
 # The flow's own mode leaves scan_en timed for hold, which no sign-off mode
@@ -10,6 +11,15 @@ source [file join [file dirname [info script]] 5_3_eco_names.tcl]
 # subset of func.
 set env(SIGNOFF_MODE) func
 set eco_route_iterations 24
+# Hold margin at both corners
+# make compare-timing on route-4 found the flow's hold at the fast corner up
+# to 5.2 ps better than sign-off's (window_save registers +5.7 ps in the
+# flow, +0.5 ps at sign-off), so the 5 ps of late.tcl left nothing there.
+set eco_hold_margin 12
+# Delay cells at endpoints that hold repair leaves, and the setup slack that
+# such an endpoint must have
+set hold_delay_master HB2xp67_ASAP7_75t_R
+set hold_delay_setup 100
 
 # Choose the swaps on extracted wires
 # Extraction drops the router's patches from the database, so the swaps are
@@ -25,7 +35,9 @@ if {![file exists $swaps]} {
 }
 
 # Swap the cells
+# The names are cleaned as in the measuring session, whose swap list uses them.
 open_late_stage
+clean_escaped_names
 set block [ord::get_db_block]
 set file [open $swaps]
 set count 0
@@ -66,12 +78,24 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# Replace the buffers behind tie cells
+replace_tie_buffers
+
 # Repair slew and capacitance on the extracted wires
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Repair hold at both corners with delay cells
 free_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -skip_pin_swap
+
+# Delay the endpoints that the repair left, in up to two rounds
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [delay_hold_misses $eco_hold_margin $hold_delay_master $hold_delay_setup] added left
+  puts "flow: round $round, $added delay cells at endpoints under the hold margin, [llength $left] left without one"
+  if {!$added} {
+    break
+  }
+}
 
 # Place the new and resized cells
 # Unchanged cells are locked, so that only new and resized cells move.
@@ -87,6 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 place_late_cells
+clean_escaped_names
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -1,7 +1,9 @@
 # Routed ECO on extracted wires
 
 source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] 5_3_eco_names.tcl]
 open_late_stage
+clean_escaped_names
 extract_corners $env(FLOW_BUILD)/reports/5_3_eco.spef
 
 # Balance aclk against the extracted clk tree

@@ -125,12 +125,10 @@ proc name_by_domain {} {
     }
     set name [$inst getName]
     set in_core [string match "u_core/*" $name]
-    # An escaped separator \/ becomes _ as a whole: a stray \_ stopped
-    # OpenSTA's SPEF reader on route-4.
     if {[$group getName] eq "PD_SW" && !$in_core} {
-      set new "u_core/[string map {\\/ _ / _} $name]"
+      set new "u_core/[string map {/ _} $name]"
     } elseif {[$group getName] eq "PD_AON" && $in_core} {
-      set new [string map {\\/ _ / _} $name]
+      set new [string map {/ _} $name]
     } else {
       continue
     }
