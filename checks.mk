@@ -16,9 +16,12 @@ CHECKS_NETLIST := $(abspath $(FINAL_NETLIST))
 CHECKS_OPENROAD = $(OPENROAD) -threads 1 -exit -no_init
 
 .PHONY: checks-inputs-changed netlist-checks check-crossings check-crossings-fail sim-power-x sim-power-x-fail sim-reset-x sim-reset-x-fail sim-scan sim-scan-fail
+.PHONY: sim-power-x-packet sim-power-x-packet-fail sim-power-x-transform sim-power-x-transform-fail sim-power-x-waiting sim-power-x-waiting-fail
 .PRECIOUS: $(CHECKS_DIR)/%/design.odb $(CHECKS_DIR)/%/design.v $(CHECKS_DIR)/%/domains.txt $(CHECKS_DIR)/%/lists.done $(CHECKS_DIR)/%/gate.vvp $(CHECKS_DIR)/%/gate_power.vvp
 
 netlist-checks: check-crossings check-crossings-fail sim-power-x sim-power-x-fail sim-reset-x sim-reset-x-fail sim-scan sim-scan-fail
+netlist-checks: sim-power-x-packet sim-power-x-packet-fail sim-power-x-transform sim-power-x-transform-fail
+netlist-checks: sim-power-x-waiting sim-power-x-waiting-fail
 
 # Kit cell models for every threshold voltage
 # The kit ships Verilog for RVT only. The LVT and SLVT cells have the same
@@ -136,6 +139,27 @@ sim-power-x: $(CHECKS_DIR)/final/gate_power.vvp
 # An open clamp must let the unknown switched domain out
 sim-power-x-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
 	$(call gate_fail_run,$<,power_x,$(CHECKS_DIR)/logs/sim_power_x_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
+
+# Power-down inside a tap packet, ended by the abort beat
+sim-power-x-packet: $(CHECKS_DIR)/final/gate_power.vvp
+	$(call gate_run,$<,power_x_packet,$(CHECKS_DIR)/logs/sim_power_x_packet.log)
+
+sim-power-x-packet-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
+	$(call gate_fail_run,$<,power_x_packet,$(CHECKS_DIR)/logs/sim_power_x_packet_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
+
+# Power-down while the transform runs
+sim-power-x-transform: $(CHECKS_DIR)/final/gate_power.vvp
+	$(call gate_run,$<,power_x_transform,$(CHECKS_DIR)/logs/sim_power_x_transform.log)
+
+sim-power-x-transform-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
+	$(call gate_fail_run,$<,power_x_transform,$(CHECKS_DIR)/logs/sim_power_x_transform_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
+
+# Power-up with a frame mark waiting on the tone port
+sim-power-x-waiting: $(CHECKS_DIR)/final/gate_power.vvp
+	$(call gate_run,$<,power_x_waiting,$(CHECKS_DIR)/logs/sim_power_x_waiting.log)
+
+sim-power-x-waiting-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
+	$(call gate_fail_run,$<,power_x_waiting,$(CHECKS_DIR)/logs/sim_power_x_waiting_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
 
 # Control outputs after both resets from an unknown start
 sim-reset-x: $(CHECKS_DIR)/final/gate.vvp

@@ -111,6 +111,10 @@ proc delay_hold_misses {margin master setup_floor} {
   # alone, where the port's net may feed others. The cell and its net are
   # made in odb, as insert_buffer crashed while naming a buffer in the
   # clock tree repair (run route-4).
+  global hold_delays
+  if {![info exists hold_delays]} {
+    set hold_delays 0
+  }
   set block [ord::get_db_block]
   set added 0
   set left {}
@@ -129,7 +133,8 @@ proc delay_hold_misses {margin master setup_floor} {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
-    set cell_name hold_delay_[incr added]
+    set cell_name hold_delay_[incr hold_delays]
+    incr added
     set cell [make_cell $master $cell_name [$inst getLocation]]
     set cell_net [odb::dbNet_create $block ${cell_name}_net]
     $iterm disconnect

@@ -184,7 +184,7 @@ module rce_gate_tb;
   endfunction
 
   int failures = 0;
-  reg [8*16-1:0] test_name;
+  reg [8*32-1:0] test_name;
 
   task automatic fail(input string message);
     failures++;
@@ -406,28 +406,195 @@ module rce_gate_tb;
   endtask
 
   // Tone stream: one beat per accepted transfer, with a frame mark first
+  // A frame of tone_left beats stops by itself, and a negative count never
+  // stops. The single-tone frame carries one bin on chain 0 and zeros
+  // elsewhere, which keeps the transform quiet enough to simulate to the taps.
+  localparam int TONE_BIN = 5;
+  localparam logic [23:0] TONE_SAMPLE = {12'hD44, 12'h4B0};
+
   bit tone_run = 0;
   bit tone_new_frame = 0;
+  bit tone_single = 0;
+  bit tone_taken = 0;
+  int tone_left = -1;
   int tone_bin = 0;
   int tone_beats = 0;
+  realtime tone_edge = 0.0;
+
+  bit tone_fresh;
 
   always @(negedge clk) begin
-    if (tone_run) begin
-      if (tone_tvalid && tone_tready === 1'b1) begin
-        tone_beats++;
-        tone_bin = (tone_bin + 1) % 256;
-        tone_new_frame = 0;
+    tone_fresh = !tone_tvalid;
+    if (tone_taken) begin
+      tone_taken = 0;
+      tone_beats++;
+      tone_bin = (tone_bin + 1) % 256;
+      tone_new_frame = 0;
+      tone_fresh = 1;
+      if (tone_left > 0) begin
+        tone_left--;
+        if (tone_left == 0) begin
+          tone_run = 0;
+        end
       end
+    end
+    if (tone_run) begin
       if (tone_new_frame) begin
         tone_bin = 0;
       end
       tone_tvalid = 1'b1;
       tone_tuser = tone_new_frame;
       tone_tlast = tone_bin == 255;
-      tone_tdata = {$urandom, $urandom, $urandom};
+      if (tone_single) begin
+        tone_tdata = tone_bin == TONE_BIN ? {72'd0, TONE_SAMPLE} : '0;
+      end else if (tone_fresh) begin
+        tone_tdata = {$urandom, $urandom, $urandom};
+      end
     end else if (tone_tvalid) begin
       tone_tvalid = 1'b0;
+      tone_tuser = 1'b0;
+      tone_tlast = 1'b0;
     end
+  end
+
+  // Start a frame and wait for its last beat
+  task automatic offer_frame(input int beats);
+    tone_single = 1;
+    tone_left = beats;
+    tone_new_frame = 1;
+    tone_run = 1;
+  endtask
+
+  task automatic wait_frame(input int limit, input string what);
+    int waited = 0;
+    while (tone_run && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tone_run) begin
+      fail($sformatf("%s: %0d beats still not accepted after %0d clk cycles", what, tone_left, limit));
+    end else begin
+      $display("gate: %s: last beat accepted at %t", what, tone_edge);
+    end
+  endtask
+
+  // Tap stream monitor
+  // Stalled beats must hold, a packet keeps its chain and exponents, tap_tlast
+  // comes on beat 511 or on the abort beat, and the abort beat carries only
+  // tap_tlast, the abort flag and the chain.
+  bit tap_watch = 0;
+  bit tap_closed = 0;
+  bit tap_close_on_abort = 0;
+  bit tap_waiting = 0;
+  bit tap_closed_failed = 0;
+  logic [147:0] tap_held;
+  logic [18:0] packet_user;
+  int tap_beats = 0;
+  int tap_nonzero = 0;
+  int packet_beats = 0;
+  int abort_beats = 0;
+  realtime tap_edge = 0.0;
+
+  task automatic check_tap;
+    logic [147:0] beat;
+    beat = {tap_tlast, tap_tuser, tap_tdata};
+    if (tap_waiting && (tap_tvalid !== 1'b1 || beat !== tap_held)) begin
+      fail($sformatf("tap beat %0d withdrawn or changed before it was accepted", packet_beats));
+    end
+    tap_waiting = 0;
+    if (tap_tvalid === 1'b1 && tap_closed && !tap_closed_failed) begin
+      tap_closed_failed = 1;
+      fail($sformatf("tap beat offered where none may come (tap_tlast %b, tap_tuser %h)", tap_tlast, tap_tuser));
+    end
+    if (tap_tvalid === 1'b1 && tap_tready !== 1'b1) begin
+      tap_waiting = 1;
+      tap_held = beat;
+    end else if (tap_tvalid === 1'b1) begin
+      tap_beats++;
+      tap_edge = $realtime + half_period / 2.0;
+      if (packet_beats > 0 && tap_tuser[1:0] !== packet_user[1:0]) begin
+        fail($sformatf("tap_tuser chain %0d inside a packet of chain %0d", tap_tuser[1:0], packet_user[1:0]));
+      end
+      if (tap_tuser[18] === 1'b1) begin
+        abort_beats++;
+        if (packet_beats == 0) begin
+          fail("abort beat with no packet open");
+        end
+        if (tap_tlast !== 1'b1 || tap_tuser[17:2] !== '0 || tap_tdata !== '0) begin
+          fail($sformatf("abort beat with tap_tlast %b, tap_tuser %h, tap_tdata %h", tap_tlast, tap_tuser, tap_tdata));
+        end
+        packet_beats = 0;
+        tap_closed = tap_close_on_abort;
+      end else begin
+        if (packet_beats > 0 && tap_tuser !== packet_user) begin
+          fail($sformatf("tap_tuser %h changed to %h inside a packet", packet_user, tap_tuser));
+        end
+        if (tap_tlast !== (packet_beats == 511)) begin
+          fail($sformatf("tap_tlast %b on beat %0d of a packet without the abort flag", tap_tlast, packet_beats));
+        end
+        if (tap_tdata !== '0) begin
+          tap_nonzero++;
+        end
+        packet_user = tap_tuser;
+        packet_beats = tap_tlast === 1'b1 ? 0 : packet_beats + 1;
+      end
+    end
+  endtask
+
+  // Clamped ports while pwr_ack is high
+  bit clamp_watch = 0;
+  bit clamp_failed = 0;
+  int clamp_samples = 0;
+
+  task automatic check_clamps;
+    if (pwr_ack === 1'b1) begin
+      clamp_samples++;
+      if ({tone_tready, tap_tvalid, tap_tlast, tap_tuser, tap_tdata, scan_out[7:0]} !== '0 && !clamp_failed) begin
+        clamp_failed = 1;
+        fail($sformatf("clamped port not 0 while pwr_ack is high: tone_tready %b, tap_tvalid %b, tap_tlast %b, tap_tuser %h",
+                       tone_tready, tap_tvalid, tap_tlast, tap_tuser));
+      end
+    end
+  endtask
+
+  // Accesses to the two banks of chain 0 in the last 64 cycles
+  wire [1:0] chain0_bank_enable = {dut.\u_core/g_bank[1].u_sram/u_ram .ce_in , dut.\u_core/g_bank[0].u_sram/u_ram .ce_in };
+  logic [63:0] bank_use [2];
+
+  initial begin
+    bank_use[0] = '0;
+    bank_use[1] = '0;
+  end
+
+  // Judge the coming clk edge a quarter period ahead, when inputs and outputs
+  // are settled
+  always @(negedge clk) begin
+    #(half_period / 2.0);
+    tone_taken = tone_tvalid === 1'b1 && tone_tready === 1'b1;
+    if (tone_taken) begin
+      tone_edge = $realtime + half_period / 2.0;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_use[bank] = {bank_use[bank][62:0], chain0_bank_enable[bank] === 1'b1};
+    end
+    if (tap_watch) begin
+      check_tap;
+    end
+    if (clamp_watch) begin
+      check_clamps;
+    end
+  end
+
+  // Edges of the acknowledge
+  realtime ack_rise = 0.0;
+  realtime ack_fall = 0.0;
+
+  always @(posedge pwr_ack) begin
+    ack_rise = $realtime;
+  end
+
+  always @(negedge pwr_ack) begin
+    ack_fall = $realtime;
   end
 
   // Power-down and power-up with the switched domain unknown
@@ -526,6 +693,354 @@ module rce_gate_tb;
     end
     expect_read(REG_STATUS, 32'h1 << STATUS_BUSY, 32'h1 << STATUS_BUSY, "busy after power-up");
     aclk_ticks(8);
+  endtask
+
+  // Steps shared by the power tests below
+  localparam int ACK_LIMIT = 12;
+  localparam int POWER_UP_EDGES = 11;
+  localparam logic [31:0] STATUS_FIELDS = 32'hFFFF_00FF;
+  localparam logic [31:0] GROUPS_FIELD = 32'h0000_0020;
+  localparam logic [31:0] EVENT_ABORT = 32'h0000_0002;
+  realtime off_start = 0.0;
+  realtime off_length = 0.0;
+
+  // Power up after both resets and enable one-stream estimates
+  task automatic enable_estimates;
+    drive_idle(1'b0);
+    reset_both;
+    wait_ack(1'b0, "power-up after reset");
+    watched_ports = '1;
+    watch_aon = 1;
+    $display("gate: watching every output port and %0d always-on flip-flops in every phase", AON_FLOPS);
+    axil_write(REG_CONFIG, 32'h0000_0000);
+    axil_write(REG_IRQ_ENABLE, 32'h0000_0007);
+    axil_write(REG_CTRL, 32'h0000_0001);
+    $display("gate: one stream, one LTF symbol, smoothing bypassed, estimates enabled");
+  endtask
+
+  // Wait for pwr_ack from a drive point just before the request edge
+  // The count is of aclk edges after the one that first samples the request.
+  task automatic ack_after_request(input logic level, input int limit, input string what);
+    int edges = -1;
+    while (pwr_ack !== level && edges < HANDSHAKE_LIMIT) begin
+      aclk_tick;
+      edges++;
+    end
+    if (pwr_ack !== level) begin
+      fail($sformatf("pwr_ack did not go to %b for %s", level, what));
+    end else if (edges > limit) begin
+      fail($sformatf("pwr_ack went to %b %0d aclk edges after the request for %s, limit %0d", level, edges, what, limit));
+    end else begin
+      $display("gate: pwr_ack %b at %t, %0d aclk edges after the request (%s, limit %0d)", level, $realtime, edges, what,
+               limit);
+    end
+  endtask
+
+  // Ask for power-down on the next aclk edge
+  task automatic request_power_down(input string what);
+    aclk_tick;
+    pwr_req = 1'b1;
+    phase = 1;
+    $display("gate: pwr_req high at %t, %s", $realtime, what);
+  endtask
+
+  // Remove and restore VDD_SW
+  task automatic supply_off;
+    @(negedge clk);
+    phase = 2;
+    switched_nets_unknown;
+    #(half_period / 4.0);
+    switched_state_unknown;
+    off_start = $realtime;
+    $display("gate: VDD_SW removed at %t: %0d switched nets forced unknown, %0d registers, latches and SRAMs set unknown",
+             off_start, SWITCHED_NETS, SWITCHED_STATE);
+  endtask
+
+  task automatic supply_on_and_power_up;
+    @(negedge clk);
+    phase = 3;
+    switched_nets_release;
+    off_length = $realtime - off_start;
+    $display("gate: VDD_SW restored at %t, after %.1f ns with the switched nets forced unknown", $realtime, off_length);
+    aclk_ticks(8);
+    pwr_req = 1'b0;
+    $display("gate: pwr_req low at %t", $realtime);
+    ack_after_request(1'b0, POWER_UP_EDGES, "power-up");
+    phase = 4;
+  endtask
+
+  // Event register and interrupt while off, then clear them
+  task automatic expect_events(input logic [31:0] events, input string what);
+    expect_read(REG_IRQ_STATUS, 32'h7, events, what);
+    if (irq !== |events) begin
+      fail($sformatf("%s: irq %b with IRQ_STATUS %h", what, irq, events));
+    end
+    axil_write(REG_IRQ_STATUS, 32'h0000_0007);
+    if (irq !== 1'b0) begin
+      fail($sformatf("%s: irq %b after IRQ_STATUS was cleared", what, irq));
+    end
+  endtask
+
+  // After power-up the datapath waits for a mark with no packet left over
+  task automatic expect_idle_after_power_up(input string what);
+    int waited = 0;
+    while (tone_tready !== 1'b1 && waited < 8) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tone_tready !== 1'b1) begin
+      fail($sformatf("%s: tone_tready still low %0d clk cycles after pwr_ack fell", what, waited));
+    end else begin
+      $display("gate: %s: tone_tready high %0d clk cycles after pwr_ack fell, waiting for a frame mark", what, waited);
+    end
+    repeat (64) begin
+      @(negedge clk);
+      if (tap_tvalid !== 1'b0) begin
+        fail($sformatf("%s: tap_tvalid %b after power-up", what, tap_tvalid));
+        break;
+      end
+    end
+  endtask
+
+  task automatic report_clamps;
+    $display("gate: clamped ports 0 in %0d samples while pwr_ack was high", clamp_samples);
+    if (clamp_samples == 0) begin
+      fail("no sample taken while pwr_ack was high");
+    end
+  endtask
+
+  // Power-down inside a tap packet, with stalls
+  task automatic run_power_x_packet;
+    int waited;
+    int taken;
+    int position;
+    realtime ack_cycles;
+
+    enable_estimates;
+    tap_watch = 1;
+    tap_close_on_abort = 1;
+    offer_frame(256);
+    wait_frame(1024, "single-tone frame of 256 beats");
+
+    // Wait for the first tap of chain 0
+    waited = 0;
+    while (tap_tvalid !== 1'b1 && waited < 7000) begin
+      @(negedge clk);
+      waited++;
+      if (waited % 1000 == 0) begin
+        $display("gate: %0d clk cycles after the last tone, no tap yet", waited);
+      end
+    end
+    if (tap_tvalid !== 1'b1) begin
+      fail($sformatf("no tap beat %0d clk cycles after the last tone", waited));
+      return;
+    end
+    $display("gate: first tap offered at %t, %0d clk cycles after the last tone", $realtime, waited);
+
+    // Take some taps with random stalls, then hold the next one
+    repeat (48) begin
+      @(negedge clk);
+      tap_tready = $urandom_range(0, 1);
+    end
+    @(negedge clk);
+    tap_tready = 1'b0;
+    waited = 0;
+    while (tap_tvalid !== 1'b1 && waited < 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tap_tvalid !== 1'b1 || packet_beats == 0) begin
+      fail($sformatf("no tap beat waiting inside the packet (%0d beats taken)", packet_beats));
+      return;
+    end
+    position = packet_beats;
+    taken = tap_beats;
+    $display("gate: %0d taps of chain %0d taken with random stalls, tap %0d waiting with tap_tready low", position,
+             packet_user[1:0], position);
+
+    // Request power-down while the beat waits
+    clamp_watch = 1;
+    request_power_down($sformatf("tap %0d waiting", position));
+    repeat (16) begin
+      aclk_tick;
+      if (pwr_ack !== 1'b0) begin
+        fail("pwr_ack rose while a tap beat was waiting");
+        break;
+      end
+    end
+
+    // Complete the waiting beat, then expect the abort beat
+    tap_tready = 1'b1;
+    @(negedge clk);
+    tap_tready = 1'b0;
+    if (tap_beats != taken + 1) begin
+      fail($sformatf("%0d beats taken in the cycle that released the waiting tap", tap_beats - taken));
+    end
+    waited = 0;
+    while (tap_tvalid !== 1'b1 && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (tap_tvalid !== 1'b1) begin
+      fail("no beat offered after the waiting tap was taken");
+    end else if (tap_tlast !== 1'b1 || tap_tuser !== {1'b1, 16'd0, packet_user[1:0]} || tap_tdata !== '0) begin
+      fail($sformatf("beat after tap %0d is not the abort beat: tap_tlast %b, tap_tuser %h, tap_tdata %h", position,
+                     tap_tlast, tap_tuser, tap_tdata));
+    end else begin
+      $display("gate: tap %0d completed, then the abort beat offered: tap_tlast 1, tap_tuser %h, tap_tdata 0", position,
+               tap_tuser);
+    end
+
+    // Stall the abort beat and hold pwr_ack low with it
+    repeat (16) begin
+      aclk_tick;
+      if (pwr_ack !== 1'b0) begin
+        fail("pwr_ack rose before the abort beat was accepted");
+        break;
+      end
+    end
+    $display("gate: abort beat held for 16 aclk cycles with tap_tready low, pwr_ack stayed low");
+    tap_tready = 1'b1;
+    wait_ack(1'b1, "power-down after the abort beat");
+    ack_cycles = (ack_rise - tap_edge) / (4.0 * half_period);
+    if (abort_beats != 1) begin
+      fail($sformatf("%0d abort beats taken", abort_beats));
+    end else if (ack_cycles > ACK_LIMIT) begin
+      fail($sformatf("pwr_ack rose %.1f aclk cycles after the abort beat was accepted, limit %0d", ack_cycles, ACK_LIMIT));
+    end else begin
+      $display("gate: abort beat accepted at %t, pwr_ack rose %.1f aclk cycles later (limit %0d)", tap_edge, ack_cycles,
+               ACK_LIMIT);
+    end
+    if (tap_nonzero == 0) begin
+      fail("every data tap was zero, so the abort beat's zero data proves nothing");
+    end
+
+    // Off with the switched domain unknown
+    supply_off;
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_POWERED_DOWN | 32'h1 << STATUS_ABORTED,
+                "status while off");
+    expect_events(EVENT_ABORT, "events while off");
+    tap_tready = 1'b0;
+    aclk_ticks(8);
+    tap_tready = 1'b1;
+    aclk_ticks(8);
+
+    // Power up and check that nothing of the packet returns
+    supply_on_and_power_up;
+    expect_idle_after_power_up("after power-up");
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_ABORTED, "status after power-up");
+    report_clamps;
+    $display("gate: checked: stalled taps held, tap %0d completed after the request, then one abort beat with tap_tlast,",
+             position);
+    $display("gate: the abort flag, chain 0, zero exponents and zero data, pwr_ack held low while it stalled, no tap after it,");
+    $display("gate: clamped ports 0, ABORT event and status, no unknown port or always-on flip-flop in any phase");
+  endtask
+
+  // Power-down while the transform is running
+  task automatic run_power_x_transform;
+    int waited;
+
+    enable_estimates;
+    tap_watch = 1;
+    tap_closed = 1;
+    offer_frame(256);
+    wait_frame(1024, "single-tone frame of 256 beats");
+
+    // Find the transform by the traffic on both banks of chain 0
+    // The transform uses each bank in nearly every cycle. Smoothing makes one
+    // read and one write in two cycles, so it stays below 48 of 64.
+    waited = 0;
+    while (($countones(bank_use[0]) < 48 || $countones(bank_use[1]) < 48) && waited < 2500) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 2500) begin
+      fail("no transform traffic on the banks of chain 0 within 2500 clk cycles of the last tone");
+      return;
+    end
+    $display("gate: transform traffic %0d clk cycles after the last tone", waited);
+    aclk_ticks(256);
+    $display("gate: banks 0 and 1 accessed in %0d and %0d of the last 64 clk cycles", $countones(bank_use[0]),
+             $countones(bank_use[1]));
+    if ($countones(bank_use[0]) < 48 || $countones(bank_use[1]) < 48) begin
+      fail("the transform stopped before the power-down request");
+    end
+
+    // Power down with no packet open
+    clamp_watch = 1;
+    request_power_down("transform running");
+    ack_after_request(1'b1, ACK_LIMIT, "power-down in the transform");
+    supply_off;
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_POWERED_DOWN | 32'h1 << STATUS_ABORTED,
+                "status while off");
+    expect_events(EVENT_ABORT, "events while off");
+    aclk_ticks(16);
+
+    // Power up: the transform must not resume
+    supply_on_and_power_up;
+    expect_idle_after_power_up("after power-up");
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_ABORTED, "status after power-up");
+
+    // A new frame mark starts an estimate
+    offer_frame(16);
+    wait_frame(64, "16 beats of a new frame");
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_BUSY, "status in the new frame");
+    report_clamps;
+    $display("gate: checked: no tap beat at any time, pwr_ack within %0d aclk edges of the request, clamped ports 0,",
+             ACK_LIMIT);
+    $display("gate: ABORT event, idle datapath after power-up, new frame taken, no unknown port or always-on flip-flop");
+  endtask
+
+  // Power-up with a frame mark waiting on the tone port
+  task automatic run_power_x_waiting;
+    int waited;
+    realtime first_delay;
+
+    enable_estimates;
+    clamp_watch = 1;
+    tap_watch = 1;
+    tap_closed = 1;
+    request_power_down("datapath idle");
+    ack_after_request(1'b1, ACK_LIMIT, "power-down while idle");
+    supply_off;
+
+    // Hold the frame mark on the port through the rest of the sequence
+    offer_frame(256);
+    $display("gate: frame mark held on tone_tvalid from %t", $realtime);
+    aclk_ticks(16);
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_POWERED_DOWN, "status while off");
+    if (tone_beats != 0) begin
+      fail($sformatf("%0d tone beats taken while off", tone_beats));
+    end
+    supply_on_and_power_up;
+
+    // The mark is taken only after pwr_ack falls, and then the whole frame
+    waited = 0;
+    while (tone_beats == 0 && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    first_delay = (tone_edge - ack_fall) / (2.0 * half_period);
+    if (tone_beats == 0) begin
+      fail("the waiting frame mark was not taken after power-up");
+    end else if (tone_edge <= ack_fall) begin
+      fail($sformatf("frame mark taken at %t, before pwr_ack fell at %t", tone_edge, ack_fall));
+    end else begin
+      $display("gate: frame mark taken at %t, %.1f clk cycles after pwr_ack fell", tone_edge, first_delay);
+    end
+    wait_frame(640, "waiting frame of 256 beats");
+    repeat (64) begin
+      @(negedge clk);
+      if (tone_tready !== 1'b0) begin
+        fail("tone_tready high after the last beat of the frame, so the frame was not taken whole");
+        break;
+      end
+    end
+    expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_BUSY, "status after the frame");
+    expect_read(REG_IRQ_STATUS, 32'h7, 32'h0, "events after the frame");
+    report_clamps;
+    $display("gate: checked: tone_tready 0 while pwr_ack was high, mark taken after pwr_ack fell, 256 beats as one frame");
+    $display("gate: with no frame error, clamped ports 0, no tap beat, no unknown port or always-on flip-flop");
   endtask
 
   // Control outputs after both resets from an unknown start
@@ -664,6 +1179,16 @@ module rce_gate_tb;
         fail("this build has no force list of the switched domain (define POWER_DOWN)");
       end
       run_power_x;
+    end else if (test_name == "power_x_packet" || test_name == "power_x_transform" || test_name == "power_x_waiting") begin
+      if (SWITCHED_NETS == 0) begin
+        fail("this build has no force list of the switched domain (define POWER_DOWN)");
+      end else if (test_name == "power_x_packet") begin
+        run_power_x_packet;
+      end else if (test_name == "power_x_transform") begin
+        run_power_x_transform;
+      end else begin
+        run_power_x_waiting;
+      end
     end else if (test_name == "reset_x") begin
       run_reset_x;
     end else if (test_name == "scan") begin
