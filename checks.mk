@@ -17,11 +17,12 @@ CHECKS_OPENROAD = $(OPENROAD) -threads 1 -exit -no_init
 
 .PHONY: checks-inputs-changed netlist-checks check-crossings check-crossings-fail sim-power-x sim-power-x-fail sim-reset-x sim-reset-x-fail sim-scan sim-scan-fail
 .PHONY: sim-power-x-packet sim-power-x-packet-fail sim-power-x-transform sim-power-x-transform-fail sim-power-x-waiting sim-power-x-waiting-fail
+.PHONY: sim-power-x-abort-flag-fail sim-power-x-late-clamp-fail
 .PRECIOUS: $(CHECKS_DIR)/%/design.odb $(CHECKS_DIR)/%/design.v $(CHECKS_DIR)/%/domains.txt $(CHECKS_DIR)/%/lists.done $(CHECKS_DIR)/%/gate.vvp $(CHECKS_DIR)/%/gate_power.vvp
 
 netlist-checks: check-crossings check-crossings-fail sim-power-x sim-power-x-fail sim-reset-x sim-reset-x-fail sim-scan sim-scan-fail
 netlist-checks: sim-power-x-packet sim-power-x-packet-fail sim-power-x-transform sim-power-x-transform-fail
-netlist-checks: sim-power-x-waiting sim-power-x-waiting-fail
+netlist-checks: sim-power-x-waiting sim-power-x-waiting-fail sim-power-x-abort-flag-fail sim-power-x-late-clamp-fail
 
 # Kit cell models for every threshold voltage
 # The kit ships Verilog for RVT only. The LVT and SLVT cells have the same
@@ -147,6 +148,10 @@ sim-power-x-packet: $(CHECKS_DIR)/final/gate_power.vvp
 sim-power-x-packet-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
 	$(call gate_fail_run,$<,power_x_packet,$(CHECKS_DIR)/logs/sim_power_x_packet_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
 
+# A tap packet closed without the abort flag must be found
+sim-power-x-abort-flag-fail: $(CHECKS_DIR)/abort_flag_low/gate_power.vvp
+	$(call gate_fail_run,$<,power_x_packet,$(CHECKS_DIR)/logs/sim_power_x_abort_flag_fail.log,FAIL.*is not the abort beat)
+
 # Power-down while the transform runs
 sim-power-x-transform: $(CHECKS_DIR)/final/gate_power.vvp
 	$(call gate_run,$<,power_x_transform,$(CHECKS_DIR)/logs/sim_power_x_transform.log)
@@ -160,6 +165,10 @@ sim-power-x-waiting: $(CHECKS_DIR)/final/gate_power.vvp
 
 sim-power-x-waiting-fail: $(CHECKS_DIR)/clamp_open/gate_power.vvp
 	$(call gate_fail_run,$<,power_x_waiting,$(CHECKS_DIR)/logs/sim_power_x_waiting_fail.log,FAIL.*while off: unknown ports {.*tap_tvalid)
+
+# A tone port that opens after the datapath is ready must lose the frame
+sim-power-x-late-clamp-fail: $(CHECKS_DIR)/tone_clamp_late/gate_power.vvp
+	$(call gate_fail_run,$<,power_x_waiting,$(CHECKS_DIR)/logs/sim_power_x_late_clamp_fail.log,FAIL.*frame was not taken whole)
 
 # Control outputs after both resets from an unknown start
 sim-reset-x: $(CHECKS_DIR)/final/gate.vvp

@@ -407,14 +407,12 @@ module rce_gate_tb;
 
   // Tone stream: one beat per accepted transfer, with a frame mark first
   // A frame of tone_left beats stops by itself, and a negative count never
-  // stops. The single-tone frame carries one bin on chain 0 and zeros
-  // elsewhere, which keeps the transform quiet enough to simulate to the taps.
-  localparam int TONE_BIN = 5;
-  localparam logic [23:0] TONE_SAMPLE = {12'hD44, 12'h4B0};
-
+  // stops. A frame with tone_chain0 set carries random tones on chain 0 and
+  // zeros elsewhere, which keeps the transform quiet enough to simulate to the
+  // taps.
   bit tone_run = 0;
   bit tone_new_frame = 0;
-  bit tone_single = 0;
+  bit tone_chain0 = 0;
   bit tone_taken = 0;
   int tone_left = -1;
   int tone_bin = 0;
@@ -445,10 +443,8 @@ module rce_gate_tb;
       tone_tvalid = 1'b1;
       tone_tuser = tone_new_frame;
       tone_tlast = tone_bin == 255;
-      if (tone_single) begin
-        tone_tdata = tone_bin == TONE_BIN ? {72'd0, TONE_SAMPLE} : '0;
-      end else if (tone_fresh) begin
-        tone_tdata = {$urandom, $urandom, $urandom};
+      if (tone_fresh) begin
+        tone_tdata = tone_chain0 ? {72'd0, 24'($urandom)} : {$urandom, $urandom, $urandom};
       end
     end else if (tone_tvalid) begin
       tone_tvalid = 1'b0;
@@ -459,7 +455,7 @@ module rce_gate_tb;
 
   // Start a frame and wait for its last beat
   task automatic offer_frame(input int beats);
-    tone_single = 1;
+    tone_chain0 = 1;
     tone_left = beats;
     tone_new_frame = 1;
     tone_run = 1;
@@ -698,6 +694,7 @@ module rce_gate_tb;
   // Steps shared by the power tests below
   localparam int ACK_LIMIT = 12;
   localparam int POWER_UP_EDGES = 11;
+  localparam int OFF_CYCLES = 48;
   localparam logic [31:0] STATUS_FIELDS = 32'hFFFF_00FF;
   localparam logic [31:0] GROUPS_FIELD = 32'h0000_0020;
   localparam logic [31:0] EVENT_ABORT = 32'h0000_0002;
@@ -731,8 +728,8 @@ module rce_gate_tb;
     end else if (edges > limit) begin
       fail($sformatf("pwr_ack went to %b %0d aclk edges after the request for %s, limit %0d", level, edges, what, limit));
     end else begin
-      $display("gate: pwr_ack %b at %t, %0d aclk edges after the request (%s, limit %0d)", level, $realtime, edges, what,
-               limit);
+      $display("gate: pwr_ack %b at %t, %0d aclk edges after the request (%s, limit %0d)", level,
+               level ? ack_rise : ack_fall, edges, what, limit);
     end
   endtask
 
@@ -748,10 +745,10 @@ module rce_gate_tb;
   task automatic supply_off;
     @(negedge clk);
     phase = 2;
+    off_start = $realtime;
     switched_nets_unknown;
     #(half_period / 4.0);
     switched_state_unknown;
-    off_start = $realtime;
     $display("gate: VDD_SW removed at %t: %0d switched nets forced unknown, %0d registers, latches and SRAMs set unknown",
              off_start, SWITCHED_NETS, SWITCHED_STATE);
   endtask
@@ -803,9 +800,10 @@ module rce_gate_tb;
   endtask
 
   task automatic report_clamps;
-    $display("gate: clamped ports 0 in %0d samples while pwr_ack was high", clamp_samples);
     if (clamp_samples == 0) begin
       fail("no sample taken while pwr_ack was high");
+    end else if (!clamp_failed) begin
+      $display("gate: clamped ports 0 in all %0d samples while pwr_ack was high", clamp_samples);
     end
   endtask
 
@@ -820,7 +818,7 @@ module rce_gate_tb;
     tap_watch = 1;
     tap_close_on_abort = 1;
     offer_frame(256);
-    wait_frame(1024, "single-tone frame of 256 beats");
+    wait_frame(1024, "frame of 256 beats");
 
     // Wait for the first tap of chain 0
     waited = 0;
@@ -911,8 +909,11 @@ module rce_gate_tb;
       $display("gate: abort beat accepted at %t, pwr_ack rose %.1f aclk cycles later (limit %0d)", tap_edge, ack_cycles,
                ACK_LIMIT);
     end
-    if (tap_nonzero == 0) begin
-      fail("every data tap was zero, so the abort beat's zero data proves nothing");
+    if (tap_nonzero == 0 || packet_user[17:2] == '0) begin
+      fail($sformatf("data taps all zero or with zero exponents (tap_tuser %h), so the abort beat's zeros prove nothing",
+                     packet_user));
+    end else begin
+      $display("gate: %0d of %0d data taps nonzero, tap_tuser %h on the data taps", tap_nonzero, position + 1, packet_user);
     end
 
     // Off with the switched domain unknown
@@ -921,18 +922,18 @@ module rce_gate_tb;
                 "status while off");
     expect_events(EVENT_ABORT, "events while off");
     tap_tready = 1'b0;
-    aclk_ticks(8);
+    aclk_ticks(OFF_CYCLES / 2);
     tap_tready = 1'b1;
-    aclk_ticks(8);
+    aclk_ticks(OFF_CYCLES / 2);
 
     // Power up and check that nothing of the packet returns
     supply_on_and_power_up;
     expect_idle_after_power_up("after power-up");
     expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_ABORTED, "status after power-up");
     report_clamps;
-    $display("gate: checked: stalled taps held, tap %0d completed after the request, then one abort beat with tap_tlast,",
+    $display("gate: checks: stalled taps held, tap %0d completed after the request, then one abort beat with tap_tlast,",
              position);
-    $display("gate: the abort flag, chain 0, zero exponents and zero data, pwr_ack held low while it stalled, no tap after it,");
+    $display("gate: the abort flag, chain 0, zero exponents and zero data, pwr_ack held low while it stalls, no tap after it,");
     $display("gate: clamped ports 0, ABORT event and status, no unknown port or always-on flip-flop in any phase");
   endtask
 
@@ -944,7 +945,7 @@ module rce_gate_tb;
     tap_watch = 1;
     tap_closed = 1;
     offer_frame(256);
-    wait_frame(1024, "single-tone frame of 256 beats");
+    wait_frame(1024, "frame of 256 beats");
 
     // Find the transform by the traffic on both banks of chain 0
     // The transform uses each bank in nearly every cycle. Smoothing makes one
@@ -974,7 +975,7 @@ module rce_gate_tb;
     expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_POWERED_DOWN | 32'h1 << STATUS_ABORTED,
                 "status while off");
     expect_events(EVENT_ABORT, "events while off");
-    aclk_ticks(16);
+    aclk_ticks(OFF_CYCLES);
 
     // Power up: the transform must not resume
     supply_on_and_power_up;
@@ -986,7 +987,7 @@ module rce_gate_tb;
     wait_frame(64, "16 beats of a new frame");
     expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_BUSY, "status in the new frame");
     report_clamps;
-    $display("gate: checked: no tap beat at any time, pwr_ack within %0d aclk edges of the request, clamped ports 0,",
+    $display("gate: checks: no tap beat at any time, pwr_ack within %0d aclk edges of the request, clamped ports 0,",
              ACK_LIMIT);
     $display("gate: ABORT event, idle datapath after power-up, new frame taken, no unknown port or always-on flip-flop");
   endtask
@@ -1007,7 +1008,7 @@ module rce_gate_tb;
     // Hold the frame mark on the port through the rest of the sequence
     offer_frame(256);
     $display("gate: frame mark held on tone_tvalid from %t", $realtime);
-    aclk_ticks(16);
+    aclk_ticks(OFF_CYCLES);
     expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_POWERED_DOWN, "status while off");
     if (tone_beats != 0) begin
       fail($sformatf("%0d tone beats taken while off", tone_beats));
@@ -1039,8 +1040,8 @@ module rce_gate_tb;
     expect_read(REG_STATUS, STATUS_FIELDS, GROUPS_FIELD | 32'h1 << STATUS_BUSY, "status after the frame");
     expect_read(REG_IRQ_STATUS, 32'h7, 32'h0, "events after the frame");
     report_clamps;
-    $display("gate: checked: tone_tready 0 while pwr_ack was high, mark taken after pwr_ack fell, 256 beats as one frame");
-    $display("gate: with no frame error, clamped ports 0, no tap beat, no unknown port or always-on flip-flop");
+    $display("gate: checks: tone_tready and the other clamped ports 0 while pwr_ack is high, mark taken after pwr_ack falls,");
+    $display("gate: 256 beats taken as one frame with no frame error, no tap beat, no unknown port or always-on flip-flop");
   endtask
 
   // Control outputs after both resets from an unknown start

@@ -100,6 +100,28 @@ switch $fault {
     rewire [$clamp findITerm B] $net
     puts "netlist_faults: [string map {\\ ""} [$clamp getName]] enable tied high"
   }
+  abort_flag_low {
+    # Tie the data input of the tap_tuser[18] clamp low
+    set clamp [clamp_of_port {tap_tuser[18]}]
+    set tie [add_cell TIELOx1_ASAP7_75t_R planted_tie_low $clamp VDD_AON]
+    set net [odb::dbNet_create $block planted_abort_flag_low]
+    [$tie findITerm L] connect $net
+    rewire [$clamp findITerm A] $net
+    puts "netlist_faults: [string map {\\ ""} [$clamp getName]] data input tied low"
+  }
+  tone_clamp_late {
+    # Open the tone_tready clamp one aclk cycle after pwr_ack falls
+    # The datapath is then ready one cycle before its port shows it, which is
+    # the power-up order that let ingress take a refused beat.
+    set clamp [clamp_of_port tone_tready]
+    set flop [add_cell DFFHQNx1_ASAP7_75t_R planted_late_clamp $clamp VDD_AON]
+    [$flop findITerm D] connect [port_net pwr_ack]
+    [$flop findITerm CLK] connect [port_net aclk]
+    set net [odb::dbNet_create $block planted_late_clamp_n]
+    [$flop findITerm QN] connect $net
+    rewire [$clamp findITerm B] $net
+    puts "netlist_faults: [string map {\\ ""} [$clamp getName]] enable follows pwr_ack one aclk cycle late"
+  }
   unreset_output {
     # Drive irq from a flip-flop that no reset reaches
     set port [$block findBTerm irq]
