@@ -72,8 +72,8 @@ fails.
      - An open packet is closed by one beat with ``tap_tlast`` and the abort
        flag (``tap_tuser[18]``). ``pwr_ack`` waits for ``tap_tready``.
      - Testbench runs ``power`` and ``abort`` at several tap positions with
-       ``tap_tready`` stalls. Four-state power-down simulation of the final
-       netlist.
+       ``tap_tready`` stalls. Four-state power-down of the final netlist with
+       tap 25 stalled (``make sim-power-x-packet``).
    * - DR-6
      - Forcing the clamps open with ``test_mode`` puts over 150 clamp inputs
        on an unpowered domain. Scan captures and ``scan_out`` go unknown and
@@ -165,7 +165,9 @@ fails.
        holds every ready and valid low. The reset is released next, and
        ``pwr_ack`` falls last.
      - Testbench run ``aon_reset``: a frame mark held on ``tone_tvalid``
-       through the whole power-up, and that frame estimated correctly
+       through the whole power-up, and that frame estimated correctly. The
+       same on the final netlist from four-state power-down
+       (``make sim-power-x-waiting``)
    * - DR-15
      - ``tone_tready`` and ``tap_tready`` have no timing budget, so the
        longest port path (``tone_tready``, about 180 um) is unconstrained.

@@ -275,3 +275,37 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - `Fourth route: closure by violation class <route-4.rst>`_
+   * - route-5
+     - 33c8783 (route-4 to the detailed route; routed ECO onwards with the
+       scripts of 8f12896)
+     - GDS; routed ECO replaced 269 tie buffers by 1,040 tie cells, added
+       276 hold buffers and 3 delay cells, 0 markers
+     - +4.7 (flow, extracted)
+     - 0
+     - -55.8 ps flow mode (``scan_en``, ``test_mode``)
+     - 0 (global route)
+     - 0
+     - 16,131 (final)
+     - `Fifth route: routed ECO on route-4 <route-5.rst>`_
+   * - signoff-5
+     - c789f52 (route-5's final database)
+     - ``signoff run --record`` (SIGNOFF PASS, 28 checks), compare-timing,
+       own checks, IR, hand-off
+     - +4.7
+     - 0
+     - +10.5 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,131
+     - `Fifth route: routed ECO on route-4 <route-5.rst>`_
+   * - clock-report-route5
+     - c789f52 (route-5's final database)
+     - ``make clock-report``: 0 of 517 port registers over 44.4 ps at any
+       corner; clk skew 135.9/101.6/83.3 ps at SS/TT/FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Fifth route: routed ECO on route-4 <route-5.rst>`_

@@ -10,47 +10,47 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of route-4 (run signoff-4): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of route-5 (run signoff-5): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Targets and results
 
-The figures come from run signoff-4: `make signoff` at commit 5a3d79a (RTL
-of commit 33c8783) on route-4's final database, with the whole `signoff run
---record` (its figures are `runs/signoff.csv`) beside the project's own
-checks, the IR analysis and the hand-off views. The record of the build is
-`runs/route-4.rst`. Sign-off's verdict is SIGNOFF FAIL: slack and
-electrical stay open with one miss each, and the clocks check fails only
-because its pending row has nothing left under it.
+The block is signed off: run signoff-5 gives SIGNOFF PASS on route-5's
+final database, with 28 checks passed and nothing pending. Route-5 reran the
+routed ECO, fill, the final views and the GDS with the scripts of commit
+8f12896 on route-4's databases, whose stages up to the detailed route have
+the same inputs at this commit (RTL of commit 33c8783). Run signoff-5 is the
+whole `signoff run --record` (its figures are `runs/signoff.csv`) with `make
+compare-timing`, the project's own checks on the final layout, the IR
+analysis and the hand-off views, all at commit c789f52 on that database. The
+record of the build is `runs/route-5.rst`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | +8.3 ps (`u_core/u_output/tap_tdata[86]`) in func and off; output budgets met (+57.9 ps) | signoff-4 |
-| Hold at every corner | slack >= 0 | -5.3 ps at FF at one endpoint (`tone_tdata[9]` to `u_core/sample_q[9]`); +16.1 ps at TT, +31.8 ps at SS | signoff-4 |
-| Slew | Liberty and SDC limits | 17 pins over 320 ps at SS, worst 367.0 ps, all on constant nets; none at TT and FF | signoff-4 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,429 pins over (worst 58.5 ps); 0 of 517 port registers over (worst 41.9 ps at SS against 44.4 ps) | signoff-4 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-4 |
-| Cells (the specification's estimate) | about 50,000 | 112,589 after synthesis (2.3 times); the size is set by the function, not padded | signoff-4 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 101,790 | signoff-4 |
-| SLVT share | at most 25% of cells | 20.8% after the routed ECO | route-4 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,095 um2 | signoff-4 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.60%, VSS 1.37%, VDD_AON 0.72%; own analysis under the workload: VDD_SW 2.86% (18.03 mV), VDD_AON 1.07% (6.71 mV), VSS 2.29% (14.41 mV) | signoff-4 |
-| Power under the workload | recorded | 82.2 mW at TT over the overlap window (sign-off); SRAMs 36.5%, logic 47.2%, clock 12.4%, leakage 3.9% of 85.5 mW with the margin (own analysis) | signoff-4 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-4 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-4 |
-| Coverage | lines 90%, branches 90%, toggles 85% | pass (lines 99.6%, branches 99.4% and toggles 92.4% in run ci-d646a35) | signoff-4 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 38,922 compare points rest on 20,000 random cycles) | signoff-4 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist, sim-power-x, sim-reset-x and sim-scan pass, each failure case caught | signoff-4 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (1,016 always-on and 121,346 switched cells by the UPF, 164 clamps); the wrong element is caught | signoff-4 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.6%); 0 router markers after the routed ECO; routing passes | route-4, signoff-4 |
-| DRC and LVS | SIGNOFF PASS | drc passes (108 of 539 windows); lvs passes | signoff-4 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | +4.7 ps (SRAM read into `u_core/u_output/tap_tdata[86]`) in func and off; output budgets met (+57.9 ps) | signoff-5 |
+| Hold at every corner | slack >= 0 | +10.5 ps at FF, +19.0 ps at TT, +32.0 ps at SS; output hold +36.2 ps at FF | signoff-5 |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst slew 292.4 ps at SS against 320 ps | signoff-5 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,429 pins over (worst 58.3 ps); 0 of 517 port registers over (worst 37.1 ps at SS against 44.4 ps) | signoff-5 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-5 |
+| Cells (the specification's estimate) | about 50,000 | 112,589 after synthesis (2.3 times); the size is set by the function, not padded | signoff-5 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 101,793 | signoff-5 |
+| SLVT share | at most 25% of cells | 20.8% after the routed ECO's swaps | route-5 |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,131 um2 | signoff-5 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.59%, VSS 1.37%, VDD_AON 0.72%; own analysis under the workload: VDD_SW 2.86% (18.00 mV), VDD_AON 1.07% (6.71 mV), VSS 2.28% (14.39 mV) | signoff-5 |
+| Power under the workload | recorded | 82.1 mW at TT over the overlap window (sign-off); SRAMs 36.6%, logic 47.2%, clock 12.3%, leakage 3.9% of 85.4 mW with the margin (own analysis) | signoff-5 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-5 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-5 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4% (signoff-5); toggles 92.4% (run ci-d646a35) | signoff-5 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 38,922 compare points rest on 20,000 random cycles) | signoff-5 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 979 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains) pass, each failure case caught | signoff-5 |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (1,014 always-on and 122,066 switched cells by the UPF, 164 clamps); the wrong element is caught | signoff-5 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.6%); 0 router markers after the routed ECO; routing passes | route-4, route-5, signoff-5 |
+| DRC and LVS | SIGNOFF PASS | drc passes (108 of 539 windows); lvs passes | signoff-5 |
 
 ## What is closed and what is open
 
-The block is not signed off. Route-4 is the second closure attempt after
-route-3, and sign-off leaves two misses, each with its cause found and its
-fix written for the next run (both stand in `signoff/pending`). The RTL is
-frozen at commit b75b432, with four later changes whose reasons come from
-sign-off reports (see the plan, RTL freeze).
+Route-5 is the third closure attempt, after route-3 and route-4, and sign-off
+passes on it. The RTL is frozen at commit b75b432, with four later changes
+whose reasons come from sign-off reports (see the plan, RTL freeze).
 
 Closed:
 - Specification, interface, design review table, reference model and the
@@ -59,48 +59,46 @@ Closed:
   eleven runs, mutants and line, branch and toggle coverage above their bars.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, clock trees, routing without overflow, a
-  routed ECO that clears the detailed route's last markers, fill and the
-  final views.
-- Every sign-off check but slack and electrical passes on route-4,
-  including setup, the clock trees and port registers, drc, lvs, ir, power,
-  rtl, equiv and gatesim (signoff-4).
+  routed ECO that repairs slew, constant nets and hold on the extracted
+  wires and clears the detailed route's last markers, fill and the final
+  views.
+- Sign-off of route-5 (signoff-5): SIGNOFF PASS, every check in every mode
+  (func, shift, off) at every corner.
 - The crossing check, the four-state power and reset simulations, the scan
-  shift simulation, the UPF check and the pin map pass on route-4's final
+  shift simulation, the UPF check and the pin map pass on route-5's final
   netlist and fail on their planted faults.
 - Hand-off views, their read-back (450 port checks within 3.2 ps of flat
   timing) and their 12 planted faults; IR maps of every rail under the
   workload (`runs/ir_final_*.png`).
 
 Open:
-- Hold: -5.3 ps at FF at `u_core/sample_q[9]` from `tone_tdata[9]`, which
-  the routed ECO's hold repair left with 214 ps of setup to spare. A delay
-  cell at the D pin of each endpoint that the repair leaves is the fix; it
-  is not written yet. At FF the flow reads up to 5.2 ps more hold slack
-  than sign-off (`make compare-timing`), so the ECO's 5 ps margin is too
-  small there.
-- Slew: 17 pins over at SS on constant nets, where a tie cell drives a
-  BUFx2 that runs to four banks, and repair leaves constant nets alone. The
-  placement repair removes those buffers from commit a2d0770 on; that
-  change and clean names in `name_by_domain` have not been run through the
-  flow, so the current scripts differ from signoff-4's in placement repair
-  and the late stages' shared script.
-- The four-state power simulation powers down during tone collection and
-  powers up before a new frame. Power-down during a tap packet or during
-  the transform, and power-up with a tone frame waiting, are not simulated
-  on the netlist; a gate-level run to those points takes hours in Icarus.
-- `make signoff` from a clean checkout takes about 4.0 hours of flow (1.6
-  of them in detailed routing) and 1.4 hours of sign-off, over the five
+- Route-5 was not built from a clean checkout in one piece. Its stages up to
+  the detailed route come from route-4's run with scripts whose content
+  equals this commit's (their content stamps match), and the routed ECO
+  onwards ran at commit 8f12896. A clean `make signoff` has not been run.
+- `make signoff` from a clean checkout takes about 4.2 hours of flow (1.6
+  of them in detailed routing) and 1.5 hours of sign-off, over the five
   hours asked for.
+- Setup at SS has 4.7 ps of margin and hold at FF 10.5 ps; the flow's and
+  sign-off's endpoints are compared in `runs/route-5.rst`.
+- The tie buffers of synthesis are replaced in the routed ECO (1,040 tie
+  cells). The placement repair is where they belong, but moving the step
+  there reruns every stage from placement.
+- The project's clock report flags one tree pin at 130 ps of slew at TT,
+  the input of the leaf buffer `u_core/clkbuf_leaf_6_dom_clk`, which the
+  port's driving cell reaches over some 72 um of wire. Sign-off's limit
+  binds register clock pins, which pass.
 - Own IR analysis leaves VDD_SW 0.14% under its limit, and it counts the
   four output banks (clocked in a quarter of the window's cycles) at their
   share of 5 mW.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
-  the block's outputs is optimistic there (up to 166.0 ps at SS).
+  the block's outputs is optimistic there (up to 173.1 ps at SS).
 - CI takes 28.9 minutes from a clean clone (run ci-1dcb129), against an
   aim of 20.
-- Release 1.0 is not made: a third closure attempt comes first.
+- Release 1.0 needs `make signoff` and `signoff run --release` from a clean
+  clone, which has not been run.
 
 ## Documents
 
@@ -178,7 +176,7 @@ GDS are empty, and it has one set of extraction rules, so one SPEF serves
 every corner. The timing views carry no driving cell, derate, port delay or
 output load. Each has one clock-to-output table, from the longest path, so
 hold on paths from the block's outputs is optimistic in the views (by up to
-166.0 ps at SS on route-4) and must be timed flat with the netlist and SPEF.
+173.1 ps at SS on route-5) and must be timed flat with the netlist and SPEF.
 
 ## Tools
 
