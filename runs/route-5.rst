@@ -167,6 +167,50 @@ The report's own check fails at TT on one tree pin, the input of the leaf
 buffer ``u_core/clkbuf_leaf_6_dom_clk`` at 130.1 ps, as on route-4; sign-off's
 60 ps limit binds register clock pins, which pass.
 
+``make compare-timing`` on the same database (func mode, the flow's timing
+with the final extraction against sign-off's tables) lists the same ten
+worst setup endpoints on both sides. The worst agrees exactly and the others
+read up to 2.8 ps worse in the flow. Hold at SS agrees exactly. At FF the
+smoother 0 ``window_save`` registers again read about 5 ps better in the
+flow than at sign-off, as on route-4, and the 12 ps margin of the ECO now
+covers that.
+
+.. list-table:: Route-5, worst endpoints (make compare-timing, signoff-5)
+   :header-rows: 1
+
+   * - Check
+     - Endpoint
+     - Flow (ps)
+     - Sign-off (ps)
+   * - setup, SS
+     - ``u_core/u_output/tap_tdata[86]`` D
+     - 4.7
+     - 4.7
+   * - setup, SS
+     - ``g_smoother[1].u_smoother/read_tone[5]`` D
+     - 9.2
+     - 11.9
+   * - setup, SS
+     - ``u_core/u_output/tap_tdata[90]`` D
+     - 14.3
+     - 17.1
+   * - hold, FF
+     - ``g_smoother[0].u_smoother/window_save[2][8]`` D
+     - 15.4
+     - 10.5
+   * - hold, FF
+     - ``g_smoother[0].u_smoother/window_save[3][1]`` D
+     - 16.1
+     - 11.0
+   * - hold, FF (flow's worst)
+     - ``g_ingress[2].u_ingress/read_word[30]`` SI
+     - 10.6
+     - 10.6
+   * - hold, SS
+     - ``g_lane[3].u_butterfly/u_re_by_re/digit_product_q[3][4]`` SI
+     - 32.0
+     - 32.0
+
 Stage times
 -----------
 
