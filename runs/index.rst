@@ -309,3 +309,24 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - `Fifth route: routed ECO on route-4 <route-5.rst>`_
+   * - release-5
+     - f16b2f1 (route-5's final database)
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks, record within 2%
+     - +4.7
+     - 0
+     - +10.5 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,131
+     - `Fifth route: routed ECO on route-4 <route-5.rst>`_
+   * - clean-f16b2f1
+     - f16b2f1 (clean clone, empty build folder)
+     - synthesis to the tree's repair (4_2); every database byte-identical
+       to route-4's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Fifth route: routed ECO on route-4 <route-5.rst>`_

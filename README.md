@@ -21,7 +21,9 @@ routed ECO, fill, the final views and the GDS with the scripts of commit
 the same inputs at this commit (RTL of commit 33c8783). Run signoff-5 is the
 whole `signoff run --record` (its figures are `runs/signoff.csv`) with `make
 compare-timing`, the project's own checks on the final layout, the IR
-analysis and the hand-off views, all at commit c789f52 on that database. The
+analysis and the hand-off views, all at commit c789f52 on that database. Run
+release-5, `signoff run --release` at commit f16b2f1 on the same database,
+also gives SIGNOFF PASS (29 checks, with the record within its 2%). The
 record of the build is `runs/route-5.rst`.
 
 | Target | Requirement | Measured | Run |
@@ -75,7 +77,11 @@ Open:
 - Route-5 was not built from a clean checkout in one piece. Its stages up to
   the detailed route come from route-4's run with scripts whose content
   equals this commit's (their content stamps match), and the routed ECO
-  onwards ran at commit 8f12896. A clean `make signoff` has not been run.
+  onwards ran at commit 8f12896. A clean clone of commit f16b2f1 rebuilt
+  synthesis to the tree's repair (4_2), and every database came out
+  byte-identical to route-4's (the synthesized netlist differs only in the
+  source paths of its attributes); global routing onwards was not rerun
+  from it, and a clean `make signoff` has not been run.
 - `make signoff` from a clean checkout takes about 4.2 hours of flow (1.6
   of them in detailed routing) and 1.5 hours of sign-off, over the five
   hours asked for.
@@ -98,7 +104,8 @@ Open:
 - CI takes 28.9 minutes from a clean clone (run ci-1dcb129), against an
   aim of 20.
 - Release 1.0 needs `make signoff` and `signoff run --release` from a clean
-  clone, which has not been run.
+  clone. The release bars pass on route-5's database (release-5), but the
+  clean build has not been run, so 1.0 is not declared.
 
 ## Documents
 
