@@ -321,7 +321,7 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - `Fifth route: routed ECO on route-4 <route-5.rst>`_
    * - clean-f16b2f1
      - f16b2f1 (clean clone, empty build folder)
-     - synthesis to the tree's repair (4_2); every database byte-identical
+     - synthesis to global routing (5_1); every database byte-identical
        to route-4's
      - 
      - 

@@ -224,12 +224,12 @@ Rebuild from a clean clone
 --------------------------
 
 A clean clone of commit f16b2f1, with an empty build folder, ran the flow
-from synthesis to the tree's repair on the same thread counts (8, and 14 for
+from synthesis to global routing on the same thread counts (8, and 14 for
 the detailed routes) while release-5 ran. Every database that it wrote, from
-``2_1_floorplan.odb`` to ``4_2_cts_repair.odb``, has the same SHA-256 as
+``2_1_floorplan.odb`` to ``5_1_global_route.odb``, has the same SHA-256 as
 route-4's, and its ``1_synth.v`` equals route-4's once the source-path
-attributes (which name the clone's folder) are set aside. Global routing,
-the detailed route and the later stages were not rerun from the clone.
+attributes (which name the clone's folder) are set aside. The detailed route
+and the later stages were not rerun from the clone.
 
 Stage times
 -----------
@@ -268,7 +268,7 @@ What was not done
 Route-5 was not built from a clean checkout in one piece: its stages up to
 the detailed route are route-4's, made with scripts whose content equals
 this commit's, as their stamps show, and a clean clone reproduced them
-exactly as far as the tree's repair. The margins are thin (setup 4.7 ps at
+exactly as far as global routing. The margins are thin (setup 4.7 ps at
 SS, hold 10.5 ps at FF). The tie-buffer replacement sits in the routed ECO
 rather than in the placement repair, where it would remove the buffers
 before any wire is drawn.

@@ -78,9 +78,9 @@ Open:
   the detailed route come from route-4's run with scripts whose content
   equals this commit's (their content stamps match), and the routed ECO
   onwards ran at commit 8f12896. A clean clone of commit f16b2f1 rebuilt
-  synthesis to the tree's repair (4_2), and every database came out
+  synthesis to global routing (5_1), and every database came out
   byte-identical to route-4's (the synthesized netlist differs only in the
-  source paths of its attributes); global routing onwards was not rerun
+  source paths of its attributes); the detailed route onwards was not rerun
   from it, and a clean `make signoff` has not been run.
 - `make signoff` from a clean checkout takes about 4.2 hours of flow (1.6
   of them in detailed routing) and 1.5 hours of sign-off, over the five
