@@ -73,6 +73,15 @@ proc rewire {iterm net} {
   $iterm connect $net
 }
 
+proc tie_clamp_input {clamp pin value cell_name net_name} {
+  # Drive one input of a clamp from a new tie cell of value H or L
+  set master [expr {$value eq "H" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+  set tie [add_cell $master $cell_name $clamp VDD_AON]
+  set net [odb::dbNet_create [ord::get_db_block] $net_name]
+  [$tie findITerm $value] connect $net
+  rewire [$clamp findITerm $pin] $net
+}
+
 switch $fault {
   crossing {
     # Move the tap_tvalid clamp out of the always-on region
@@ -94,19 +103,13 @@ switch $fault {
   clamp_open {
     # Tie the enable of the tap_tvalid clamp high
     set clamp [clamp_of_port tap_tvalid]
-    set tie [add_cell TIEHIx1_ASAP7_75t_R planted_tie_high $clamp VDD_AON]
-    set net [odb::dbNet_create $block planted_clamp_open]
-    [$tie findITerm H] connect $net
-    rewire [$clamp findITerm B] $net
+    tie_clamp_input $clamp B H planted_tie_high planted_clamp_open
     puts "netlist_faults: [string map {\\ ""} [$clamp getName]] enable tied high"
   }
   abort_flag_low {
     # Tie the data input of the tap_tuser[18] clamp low
     set clamp [clamp_of_port {tap_tuser[18]}]
-    set tie [add_cell TIELOx1_ASAP7_75t_R planted_tie_low $clamp VDD_AON]
-    set net [odb::dbNet_create $block planted_abort_flag_low]
-    [$tie findITerm L] connect $net
-    rewire [$clamp findITerm A] $net
+    tie_clamp_input $clamp A L planted_tie_low planted_abort_flag_low
     puts "netlist_faults: [string map {\\ ""} [$clamp getName]] data input tied low"
   }
   tone_clamp_late {
