@@ -101,7 +101,7 @@ Open:
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
   the block's outputs is optimistic there (up to 173.1 ps at SS).
-- CI takes 28.9 minutes from a clean clone (run ci-1dcb129), against an
+- CI takes 28.0 minutes from a clean clone (run ci-dbec0e3), against an
   aim of 20.
 - Release 1.0 needs `make signoff` and `signoff run --release` from a clean
   clone. The release bars pass on route-5's database (release-5), but the
@@ -134,8 +134,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply (`check-flow-faults` plants each of these once). On
 that database it then runs the floorplan and scan check, the UPF check
 (`check-upf-placed`) and `signoff run --early`, each with its failure case,
-and the SPEF comparison's failure case. The CI run of commit 1dcb129 took
-28.9 minutes from a clean clone with an empty home (run ci-1dcb129), against
+and the SPEF comparison's failure case. The CI run of commit dbec0e3 took
+28.0 minutes from a clean clone with an empty home (run ci-dbec0e3), against
 an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
