@@ -79,12 +79,13 @@ $(eval $(call stage_rule,3_4_detail_place,$(DB)/3_3_repair.odb))
 # Clock tree to GDS, whose stages share late.tcl as well
 LATE_COMMON = $(STAGE_COMMON) $(FLOW_SCRIPTS)/late.tcl
 
-# A stage's own helper sessions (NAME_*.tcl) count among its inputs. The
+# A stage's own helper sessions (NAME_*.tcl) count among its inputs, and so
+# does a script of another stage that it sources (the fourth argument). The
 # detailed routes, of the design and of the routed ECO, take most of the run
 # and get more threads.
 define late_stage_rule
 $(STAMPS)/$(1): $(2) FORCE
-	$$(call content_stamp,$(FLOW_SCRIPTS)/$(1).tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_*.tcl) $(LATE_COMMON) $(2))
+	$$(call content_stamp,$(FLOW_SCRIPTS)/$(1).tcl $(wildcard $(FLOW_SCRIPTS)/$(1)_*.tcl) $(LATE_COMMON) $(4) $(2))
 
 $(DB)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(DB) $(LOGS) $(REPORTS)
@@ -94,7 +95,7 @@ endef
 $(eval $(call late_stage_rule,4_1_cts,$(DB)/3_4_detail_place.odb,$(FLOW_THREADS)))
 $(eval $(call late_stage_rule,4_2_cts_repair,$(DB)/4_1_cts.odb,$(FLOW_THREADS)))
 $(eval $(call late_stage_rule,5_1_global_route,$(DB)/4_2_cts_repair.odb,$(FLOW_THREADS)))
-$(eval $(call late_stage_rule,5_2_detail_route,$(DB)/5_1_global_route.odb,$(ROUTE_THREADS)))
+$(eval $(call late_stage_rule,5_2_detail_route,$(DB)/5_1_global_route.odb,$(ROUTE_THREADS),$(FLOW_SCRIPTS)/5_3_eco_names.tcl))
 $(eval $(call late_stage_rule,5_3_eco,$(DB)/5_2_detail_route.odb,$(ROUTE_THREADS)))
 $(eval $(call late_stage_rule,5_4_fill,$(DB)/5_3_eco.odb,$(FLOW_THREADS)))
 $(eval $(call late_stage_rule,6_final,$(DB)/5_4_fill.odb,$(FLOW_THREADS)))

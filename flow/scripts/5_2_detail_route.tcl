@@ -34,5 +34,14 @@ check_constraints
 
 # Write the database before extraction, which drops the router's patches
 close_stage
+
+# Time the route
+# The tree's buffers named after an escaped net keep the \_ that
+# name_by_domain gives them until the routed ECO cleans their names, and
+# OpenSTA's SPEF reader stops on it (STA-1670 in route-4's and the release
+# build's detailed route, after the database was written). The names are
+# cleaned here for the timing report alone: the database above keeps them.
+source [file join [file dirname [info script]] 5_3_eco_names.tcl]
+clean_escaped_names
 extract_corners $env(FLOW_BUILD)/reports/5_2_detail_route.spef
 report_late_timing 5_2_detail_route
