@@ -322,11 +322,79 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
    * - clean-f16b2f1
      - f16b2f1 (clean clone, empty build folder)
      - synthesis to global routing (5_1); every database byte-identical
-       to route-4's
+       to route-4's; continued as clean-9a7f899
      - 
      - 
      - 
      - 
      - 
      - 
-     - `Fifth route: routed ECO on route-4 <route-5.rst>`_
+     - `Release 1.0: clean build of commit 9a7f899 <release-1.0.rst>`_
+   * - ci-dbec0e3
+     - dbec0e3
+     - CI from a clean clone with an empty home, 28.0 minutes, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - clean-9a7f899
+     - 9a7f899 (the same clone, moved on; no flow input changed)
+     - detailed route to GDS by ``make signoff`` (twice: the first stopped
+       in the detailed route's closing report after its database was
+       written); every database byte-identical to route-5's
+     - +4.7 (flow, extracted)
+     - 0
+     - as route-5
+     - 0 (global route)
+     - 0
+     - 16,131 (final)
+     - `Release 1.0: clean build of commit 9a7f899 <release-1.0.rst>`_
+   * - signoff-6
+     - 9a7f899 (clean-9a7f899's final database)
+     - ``signoff run --record`` of ``make signoff``: SIGNOFF FAIL, 26
+       passed, routing stopped by the out-of-memory killer beside
+       release-1.0; own checks, IR, hand-off pass; compare-timing by hand,
+       equal to signoff-5's
+     - +4.7
+     - 0
+     - +10.5 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,131
+     - `Release 1.0: clean build of commit 9a7f899 <release-1.0.rst>`_
+   * - routing-6
+     - 9a7f899 (clean-9a7f899's final database)
+     - ``signoff run --only routing``, alone: routing 5 of 5 items
+       passed (SIGNOFF PARTIAL, by --only), 1,345 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Release 1.0: clean build of commit 9a7f899 <release-1.0.rst>`_
+   * - release-1.0
+     - 9a7f899 (clean-9a7f899's final database)
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks, lock compared,
+       record within 2%
+     - +4.7
+     - 0
+     - +10.5 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,131
+     - `Release 1.0: clean build of commit 9a7f899 <release-1.0.rst>`_
+   * - ci-d99dea4
+     - d99dea4
+     - CI from a clean clone with an empty home, 25.6 minutes beside
+       release-1.0, passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
