@@ -105,7 +105,7 @@ the clean clone.
      - 679
    * - GDS merge
      - 1
-     - about 210
+     - about 210 (from the files' times; the merge logs no timer)
    * - flow in all
      -
      - 15,489 (4.3 h)
@@ -116,9 +116,12 @@ the clean clone.
 
 The flow and sign-off together take about 5.8 hours, over the five
 hours that the closure asked for. The detailed route and the routed ECO are
-already on 14 threads; the placement repair, the clock tree repair and the
-global route run on one thread for most of their time, and sign-off's
-routing check alone takes about 90 minutes.
+already on 14 threads; how much of the placement repair, the clock tree
+repair and the global route runs on one thread was not measured. Sign-off's
+routing check ended last in the whole runs (4,832 s into release-1.0), but
+alone it took 1,345 s (routing-6); in release-1.0 its first tile session
+started 54 minutes after it had written the routed nets (16:43 and 17:37 by
+the files' times), while the other checks ran.
 
 Sign-off (signoff-6 and release-1.0)
 ------------------------------------
