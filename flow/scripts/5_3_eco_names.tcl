@@ -7,9 +7,10 @@ proc clean_escaped_names {} {
   # separator \/ of clock buffers named after a net such as
   # u_core/u_output/_2645_ into \_. OpenSTA's SPEF reader stops on that
   # escape (STA-1670, route-4's detailed route), so each such name loses its
-  # backslash here, before the first extraction. The stages before this one
-  # keep the old names until they are run again with a corrected
-  # name_by_domain.
+  # backslash here, before an extraction: in the detailed route's closing
+  # report session, after its database is written, and at the start of the
+  # routed ECO. The databases up to the detailed route keep the old names,
+  # since name_by_domain itself is not corrected.
   set block [ord::get_db_block]
   set renamed 0
   foreach inst [$block getInsts] {
