@@ -161,7 +161,7 @@ check-floorplan-fail: $(FLOORPLAN_DB)
 	  || { echo "check-floorplan-fail: the missing keep-out was not caught"; exit 1; }; fi
 
 # Each stage check must stop the flow on its planted fault
-FLOW_FAULTS = query endpoint macro supply escaped
+FLOW_FAULTS = query endpoint macro supply grid escaped
 check-flow-faults: $(DB)/2_6_pins.odb
 	@mkdir -p $(LOGS)
 	@cd $(PROJECT_ROOT) && for fault in $(FLOW_FAULTS); do \

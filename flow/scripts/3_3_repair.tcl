@@ -84,7 +84,12 @@ if {[report_vt_share] > $slvt_limit} {
 
 # Check the stage
 check_macros
-check_supplies shapes
+# The grid is made in the grid stage and checked there; this stage adds no
+# grid shape, so only the supply nets of its cells are checked here (a grid
+# check takes about two minutes a stage). Placed cells meet the grid in the
+# checks of detailed placement, the tree repair, the routed ECO and the final
+# stage.
+check_supplies
 check_constraints
 report_placement_timing 3_3_repair
 close_stage

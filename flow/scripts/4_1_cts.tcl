@@ -81,7 +81,10 @@ report_clock_tree 4_1_cts
 
 # Check the stage
 check_macros
-check_supplies cells
+# Only the supply nets of the cells are checked here: the cells that this
+# stage adds meet the grid in the check of the tree repair, which keeps them (a grid check takes about two
+# minutes a stage).
+check_supplies
 check_domains
 check_constraints
 report_late_timing 4_1_cts

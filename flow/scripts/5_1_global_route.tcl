@@ -20,7 +20,10 @@ report_vt_share
 
 # Check the stage
 check_macros
-check_supplies cells
+# Only the supply nets of the cells are checked here: the cells that this
+# stage routes but does not move meet the grid in the check of the routed ECO and the final stage (a grid check takes about two
+# minutes a stage).
+check_supplies
 check_domains
 check_constraints
 report_late_timing 5_1_global_route

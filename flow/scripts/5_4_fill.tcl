@@ -15,6 +15,9 @@ if {[catch {check_placement -verbose} message]} {
 # Check the stage
 check_routed_nets
 check_macros
-check_supplies cells
+# Only the supply nets of the cells are checked here: the cells that this
+# stage fills in meet the grid in the check of the final stage, which reads them unchanged (a grid check takes about two
+# minutes a stage).
+check_supplies
 check_domains
 close_stage

@@ -44,6 +44,14 @@ switch $fault {
     }
     check_supplies
   }
+  grid {
+    # Leave one VDD_AON shape on M4 joined to nothing
+    set dbu [$block getDbUnitsPerMicron]
+    set swire [odb::dbSWire_create [$block findNet VDD_AON] ROUTED]
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M4] [expr {10 * $dbu}] [expr {10 * $dbu}] \
+      [expr {12 * $dbu}] [expr {10 * $dbu + 96}] STRIPE
+    check_supplies shapes
+  }
   escaped {
     # Give one cell the escaped underscore that the routed ECO must clean
     source flow/scripts/5_3_eco_names.tcl
