@@ -47,10 +47,14 @@ $(STAMPS)/1_synth: FORCE
 $(DB)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(DB) $(LOGS)
 	$(ORFS) clean_synth
+	# Synthesis sees the project in SYNTH_ROOT (see synth.mk)
+	rm -rf $(SYNTH_ROOT) && mkdir -p $(SYNTH_ROOT)/build/flow $(FLOW_BUILD)/orfs && \
+	  cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/flow $(SYNTH_ROOT)/ && ln -s $(FLOW_BUILD)/orfs $(SYNTH_ROOT)/build/flow/orfs
 	# Run the two steps one after the other: under make -j the platform's
 	# make started do-yosys before canonicalization had written its input
-	$(ORFS) do-yosys-canonicalize 2>&1 | tee $(LOGS)/1_synth_canonicalize.log
-	$(TIME) $(ORFS) do-yosys 2>&1 | tee $(LOGS)/1_synth.log
+	$(ORFS_SYNTH) do-yosys-canonicalize 2>&1 | tee $(LOGS)/1_synth_canonicalize.log
+	$(TIME) $(ORFS_SYNTH) do-yosys 2>&1 | tee $(LOGS)/1_synth.log
+	rm -rf $(SYNTH_ROOT)
 	cp $(SYNTH_NETLIST) $@
 
 synth: $(DB)/1_synth.v

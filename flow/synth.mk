@@ -10,6 +10,24 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(FLOW_BUILD)/orfs \
   NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS="$(ORFS_DONT_USE)"
+# Synthesis sees the project in a folder of fixed length
+# From one input, synthesis gave different netlists in checkouts whose paths
+# differed only in the length of one folder name (folder names of 2, 8, 13
+# and 39 characters gave four netlists; two of 13 characters gave one), and
+# with HOME unset, set to an empty folder or set to /root (three netlists),
+# and the same netlist on every repeat of one setting. Yosys and ABC read the
+# checkout's paths (source files, the platform's work folders and the ABC
+# constraints under them) and HOME. Synthesis therefore runs with an empty
+# HOME, TMPDIR /tmp, a copy of the sources (the Verilog reader resolves
+# links) and a link to the work folder under SYNTH_ROOT, whose path has 38
+# characters whatever the checkout's: the length of the root of build
+# clean-67c43ac.
+SYNTH_ROOT = /tmp/umbrine_rce_synth_$(shell printf %s '$(PROJECT_ROOT)' | sha256sum | cut -c1-15)
+ORFS_SYNTH = env HOME= TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SYNTH_ROOT)/flow/config.mk \
+  WORK_HOME=$(SYNTH_ROOT)/build/flow/orfs \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(ORFS_DONT_USE)"
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/umbrine_rce/base
 SYNTH_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 RTL_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
