@@ -84,6 +84,19 @@ replace_tie_buffers
 # Repair slew and capacitance on the extracted wires
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
+# Size up cells on the setup paths under the swaps' target
+# The measuring session's swaps stop where every cell of a path is SLVT or
+# where a cell's own hold slack is under the floor. In build clean-67c43ac
+# they left 13 paths from tap_tready into the tap data registers at +1.1 to
+# +2.7 ps with every cell SLVT, and in route-5 the ECO's later changes took
+# 3.7 ps from the measured worst path. Sizing keeps each cell's flavour (SLVT
+# stays barred from repair) and adds no buffer; resized cells are placed and
+# their nets rerouted below with the rest.
+set eco_sizing_target 8
+repair_timing -setup -setup_margin $eco_sizing_target -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -skip_vt_swap -skip_last_gasp
+puts [format "flow: setup %.1f ps after sizing" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
 # Repair hold at both corners with delay cells
 free_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -skip_pin_swap
@@ -167,9 +180,64 @@ if {$markers && !$marked} {
 }
 
 global_route -end_incremental
+
+# Route, and route again where a pin lost its access points
+# In build clean-67c43ac the router stopped 20% into its first pass with
+# DRT-1231 on the SE pin of a flip-flop whose net the ECO had not touched
+# (u_core/u_output/buffer_data[0][92]), a neighbour of the cells that it had
+# placed. The router names the pin only in its log, so each attempt reads the
+# stage's log for the pins named since the last one, destroys their nets'
+# wires, opens the global route again for them and routes again. Any other
+# stop, or a DRT-1231 whose pin is not found in the log, fails the stage.
 set drc_report $env(FLOW_BUILD)/reports/5_3_eco.drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1} message]} {
-  flow_fail "detailed route stopped: $message"
+set stage_log $env(FLOW_BUILD)/logs/5_3_eco.log
+set access_attempts 4
+set access_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [expr {[file exists $stage_log] ? [file size $stage_log] : 0}]
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+    break
+  }
+  if {$message ne "DRT-1231" || $attempt > $access_attempts} {
+    flow_fail "detailed route stopped: $message (attempt $attempt)"
+  }
+  after 500
+  if {![file exists $stage_log]} {
+    flow_fail "detailed route stopped: DRT-1231, and there is no stage log $stage_log that names the pin"
+  }
+  set channel [open $stage_log]
+  seek $channel $log_start
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {- name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend names $name
+  }
+  set found 0
+  global_route -start_incremental
+  foreach name [lsort -unique $names] {
+    set plain [string map {\\ ""} $name]
+    set split [string last / $plain]
+    set inst [$block findInst [string range $plain 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      flow_fail "DRT-1231 names $name, which is not a pin of this database"
+    }
+    set iterm [$inst findITerm [string range $plain [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      flow_fail "DRT-1231 names $name, which is not a connected pin of this database"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend access_nets [$net getName]
+    incr found
+  }
+  global_route -end_incremental
+  if {!$found} {
+    flow_fail "detailed route stopped: DRT-1231, and the log names no pin"
+  }
+  puts "flow: route attempt $attempt stopped on DRT-1231; $found nets of pins without access rerouted: [lrange $access_nets end-[expr {$found - 1}] end]"
 }
 set violations [route_violations $drc_report]
 puts "flow: $violations routing violations after the ECO route"
