@@ -89,13 +89,20 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # where a cell's own hold slack is under the floor. In build clean-67c43ac
 # they left 13 paths from tap_tready into the tap data registers at +1.1 to
 # +2.7 ps with every cell SLVT, and in route-5 the ECO's later changes took
-# 3.7 ps from the measured worst path. Sizing keeps each cell's flavour (SLVT
-# stays barred from repair) and adds no buffer; resized cells are placed and
-# their nets rerouted below with the rest.
+# 3.7 ps from the measured worst path. SLVT masters are freed for this step
+# alone, since the paths' cells are SLVT already; it adds no buffer and swaps
+# no flavour on purpose, and the SLVT share is checked after it. Resized
+# cells are placed and their nets rerouted below with the rest.
 set eco_sizing_target 8
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 repair_timing -setup -setup_margin $eco_sizing_target -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_vt_swap -skip_last_gasp
+bar_cells
 puts [format "flow: setup %.1f ps after sizing" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+if {[report_vt_share] > $slvt_limit} {
+  flow_fail "SLVT share is over [expr {100 * $slvt_limit}]% after sizing"
+}
 
 # Repair hold at both corners with delay cells
 free_hold_cells
@@ -216,13 +223,17 @@ for {set attempt 1} {1} {incr attempt} {
   set found 0
   global_route -start_incremental
   foreach name [lsort -unique $names] {
-    set plain [string map {\\ ""} $name]
-    set split [string last / $plain]
-    set inst [$block findInst [string range $plain 0 [expr {$split - 1}]]]
+    # The router prints the name as the database holds it, with escaped
+    # brackets; the form without escapes is tried too.
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$split - 1}]]]]
+    }
     if {$inst eq "NULL"} {
       flow_fail "DRT-1231 names $name, which is not a pin of this database"
     }
-    set iterm [$inst findITerm [string range $plain [expr {$split + 1}] end]]
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       flow_fail "DRT-1231 names $name, which is not a connected pin of this database"
     }
