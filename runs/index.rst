@@ -398,3 +398,87 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - 
+   * - clean-67c43ac
+     - 67c43ac (clean clone, empty build folder)
+     - ``make signoff``: synthesis to the detailed route, whose closing
+       report ran through; stopped in the routed ECO's detailed route on
+       DRT-1231 (8,834 s); another netlist than the release build's
+     - -15.1 (flow, extracted, before the routed ECO)
+     - -0.36
+     - -56.3 ps (FF)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - synth-env
+     - 67c43ac
+     - synthesis in fresh clones, one setting changed at a time: six
+       netlists from folder-name lengths and HOME, each repeated exactly
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 14,926 (this build's netlist)
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - checks-verify
+     - 3b28de1 (scripts), release build's input databases
+     - seven stages without their grid check rerun at 8 threads: every
+       database the same SHA-256 as before
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - ci-8ade94a
+     - 8ade94a
+     - CI from a clean clone with an empty home, 19.98 minutes beside the
+       build's detailed route and routed ECO, passed; netlist and placed
+       databases equal to clean-67c43ac's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - eco-harness
+     - 558ba5a and 6d3900d, clean-67c43ac's detailed route
+     - the routed ECO with its measuring session and router replaced by
+       stand-ins: sizing with SLVT free took setup from +1.1 to +8.8 ps (5
+       cells); the DRT-1231 retry found its pin and rerouted its net
+     - +8.8 (before the ECO route)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - clean-67c43ac-2
+     - 558ba5a, then 6d3900d from the routed ECO on (the same clone)
+     - ``make signoff`` again: synthesis and the seven stages without
+       their grid check rerun, every database the same; routed ECO with
+       sizing (+8.8 ps before its route) and one DRT-1231 retry, which
+       rerouted the whole design (0 markers after 8 passes); fill, final
+       views, GDS and the sign-off groups
+     - +3.5 (flow, final database, func mode)
+     - 0
+     - +9.7 ps (flow, final database)
+     - 0 (global route)
+     - 0
+     - 16,351 (final, by cell_breakdown)
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - signoff-7
+     - 6d3900d (clean-67c43ac's final database)
+     - ``signoff run --record`` of ``make signoff``: SIGNOFF FAIL, 25
+       passed; slack (output budgets), clocks (clock pin slew, port
+       register skew) and electrical (slew) failed; lock passed
+     - -14.5 (output budget; registers +25.3)
+     - 0
+     - +1.2 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,351
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_

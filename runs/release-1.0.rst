@@ -219,3 +219,18 @@ Every view but the GDS and the SPEF has the same SHA-256 as route-5's
 views; those two differ only in their dates, as above. The kit has no
 layout for ``fakeram_256x128``, so the eight SRAM cells of the GDS are
 empty.
+
+Later finding: the netlist follows the checkout
+-----------------------------------------------
+
+Build clean-67c43ac, a later clean clone in another session, synthesized
+another netlist from the same RTL (114,727 cells against 112,582): the
+mapping follows the length of the checkout's folder name and HOME, and
+repeats exactly for one setting (run synth-env, in the record of
+clean-67c43ac). The release build's netlist, 6e022e63 there, came from a
+clone folder of 13 characters in a session whose HOME is not recorded; in
+the later session, the same folder length with HOME ``/root`` gives
+another netlist. What is above holds for the release build as it ran.
+Since commit 8ade94a, synthesis runs on a copy of the sources under a
+folder of fixed length, with an empty HOME, and gives clean-67c43ac's
+netlist, not the release build's.
