@@ -10,55 +10,52 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of release 1.0 (run clean-9a7f899, the same as route-5's): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-67c43ac (run clean-67c43ac-2): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Targets and results
 
-Release 1.0 is commit 9a7f899, built in a clean clone with an empty build
-folder (run clean-9a7f899), and it is signed off: its `signoff run
---release` (run release-1.0) gives SIGNOFF PASS on umbrine_rce, 29 checks
-passed with the lock compared, the record within 2% and nothing pending, in
-every mode (func, shift, off) at every corner. Its `make signoff` ran the
-whole `signoff run --record` (run signoff-6) beside the project's own checks
-on the final layout, the IR analysis and the hand-off views; the own checks,
-the IR analysis and the views all pass, but signoff-6 ended SIGNOFF FAIL on
-one check, routing, whose tile session the out-of-memory killer stopped
-while release-1.0 ran beside it (26 checks passed; the routing check alone,
-run routing-6, passes 5 of 5 items). The build's databases are byte-identical to
-route-5's, the third closure attempt, whose sign-off (signoff-5) also
-passed. The clean build needed `make signoff` twice, since the detailed
-route stopped in its closing timing report after writing its database;
-commit d99dea4 corrects that report. The record of the release build is
-`runs/release-1.0.rst`, and that of the layout `runs/route-5.rst`.
+The flow at the head of the repository builds the layout of build
+clean-67c43ac (record `runs/clean-67c43ac.rst`), and that layout is not
+signed off: its sign-off run signoff-7 (`signoff run --record`, every mode
+at every corner) gives SIGNOFF FAIL, 25 checks passed and three failed
+(slack, clocks, electrical). All three misses appeared after the routed
+ECO's detailed route, which stopped on DRT-1231 and, on its second attempt
+in the same session, rerouted the whole design rather than the ECO's nets.
+The project's own checks that ran pass; the hand-off views were not built
+in that run, since `make signoff` stops after a failed sign-off. Release
+1.0 (tag v1.0, commit 9a7f899) is signed off on route-5's layout: its
+`signoff run --release` (release-1.0) gave SIGNOFF PASS, and its figures
+are in `runs/release-1.0.rst`.
 
-| Target | Requirement | Measured | Run |
+| Target | Requirement | Measured on clean-67c43ac | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | +4.7 ps (SRAM read into `u_core/u_output/tap_tdata[86]`) in func and off; output budgets met (+57.9 ps) | signoff-6, release-1.0 |
-| Hold at every corner | slack >= 0 | +10.5 ps at FF, +19.0 ps at TT, +32.0 ps at SS; output hold +36.2 ps at FF | signoff-6, release-1.0 |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst slew 292.4 ps at SS against 320 ps | signoff-6, release-1.0 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,429 pins over (worst 58.3 ps); 0 of 517 port registers over (worst 37.1 ps at SS against 44.4 ps) | signoff-6, release-1.0 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-6, release-1.0 |
-| Cells (the specification's estimate) | about 50,000 | 112,589 after synthesis (2.3 times); the size is set by the function, not padded | signoff-6, release-1.0 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 101,793 | signoff-6, release-1.0 |
-| SLVT share | at most 25% of cells | 20.8% after the routed ECO's swaps | clean-9a7f899 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,131 um2 | signoff-6, release-1.0 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.59%, VSS 1.37%, VDD_AON 0.72%; own analysis under the workload: VDD_SW 2.86% (18.00 mV), VDD_AON 1.07% (6.71 mV), VSS 2.28% (14.39 mV) | signoff-6, release-1.0 |
-| Power under the workload | recorded | 82.1 mW at TT over the overlap window (sign-off); SRAMs 36.6%, logic 47.2%, clock 12.3%, leakage 3.9% of 85.4 mW with the margin (own analysis) | signoff-6, release-1.0 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-6, release-1.0 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-6, release-1.0 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4% (release-1.0); toggles 92.4% (run ci-d99dea4) | signoff-6, release-1.0 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 38,922 compare points rest on 20,000 random cycles) | signoff-6, release-1.0 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 979 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains) pass, each failure case caught | signoff-6, release-1.0 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (1,014 always-on and 122,066 switched cells by the UPF, 164 clamps); the wrong element is caught | signoff-6, release-1.0 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow (24.6%); 0 router markers after the routed ECO; routing passes | clean-9a7f899, release-1.0 |
-| DRC and LVS | SIGNOFF PASS | drc passes (108 of 539 windows); lvs passes | signoff-6, release-1.0 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +25.3 ps (`u_core/u_output/chain_sel[1]` to `tap_tdata[42]`); output budgets missed: -14.5 ps from `u_aon/dom_clamp_n` to `tap_tdata[71]`, 77 of 182 outputs, 0.493 ns in all | signoff-7 |
+| Hold at every corner | slack >= 0 | +1.2 ps at FF, +5.2 ps at TT, +6.5 ps at SS (`tone_tdata[9]` to `u_core/sample_q[9]`); output hold +36.1 ps at FF | signoff-7 |
+| Slew and capacitance | Liberty and SDC limits | slew missed: 20 pins over at SS (worst 427.7 ps at `u_core/u_crossbar/_5489_/B` against 320 ps), 7 at TT and FF; capacitance passes | signoff-7 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | missed: 25 of 12,429 pins over at TT (worst 106.8 ps); 48 of 517 port registers over at SS (worst 73.5 ps against 44.4 ps), 16 at TT, 8 at FF | signoff-7 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-7 |
+| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-7 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,810 as sign-off rounds it) | signoff-7 |
+| SLVT share | at most 25% of cells | 20.6% after the routed ECO | clean-67c43ac-2 |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,351 um2 | signoff-7 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.65 mV), VDD_AON 1.03% (6.47 mV), VSS 2.50% (15.74 mV) | signoff-7, clean-67c43ac-2 |
+| Power under the workload | recorded | 83.1 mW at TT over the overlap window (sign-off) | signoff-7 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-7 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-7 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-d99dea4) | signoff-7 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-7 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 987 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-7, clean-67c43ac-2 |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-67c43ac-2 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes | clean-67c43ac-2, signoff-7 |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-7 |
 
 ## What is closed and what is open
 
-Route-5 is the third closure attempt, after route-3 and route-4, and the
-release build of commit 9a7f899 reproduced its databases byte for byte from
-a clean clone. The RTL is frozen at commit b75b432, with four later changes
-whose reasons come from sign-off reports (see the plan, RTL freeze).
+The current layout is that of build clean-67c43ac, which HEAD's flow
+rebuilds; release 1.0 (tag v1.0, commit 9a7f899) is the earlier layout,
+route-5's, whose record stays in `runs/release-1.0.rst`. The RTL is frozen
+at commit b75b432, with four later changes whose reasons come from sign-off
+reports (see the plan, RTL freeze).
 
 Closed:
 - Specification, interface, design review table, reference model and the
@@ -67,64 +64,72 @@ Closed:
   eleven runs, mutants and line, branch and toggle coverage above their bars.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, clock trees, routing without overflow, a
-  routed ECO that repairs slew, constant nets and hold on the extracted
-  wires and clears the detailed route's last markers, fill and the final
-  views.
-- Release 1.0 (release-1.0): SIGNOFF PASS with the release bars, every
-  check in every mode (func, shift, off) at every corner, on the final
-  database of the clean build; signoff-5 and release-5 passed on the same
-  database.
-- The crossing check, the four-state power and reset simulations, the scan
-  shift simulation, the UPF check and the pin map pass on the release
-  build's final netlist and fail on their planted faults (signoff-6).
-- Hand-off views, their read-back (450 port checks within 3.2 ps of flat
-  timing) and their 12 planted faults; IR maps of every rail under the
-  workload (`runs/ir_final_*.png`, which the release build rewrote
-  unchanged); sizes and checksums of the release build's views in
-  `runs/release-1.0.rst`.
+  routed ECO that repairs slew, constant nets, setup (flavour swaps and
+  sizing) and hold on the extracted wires, fill and the final views.
+- Synthesis gives one netlist from any checkout folder and home (commit
+  8ade94a). Before it, the netlist followed the length of the checkout's
+  folder name and HOME (six netlists from one RTL, run synth-env), so the
+  release build and CI each had their own. Three checkouts and the CI
+  rehearsal ci-8ade94a now give build clean-67c43ac's netlist.
+- The grid check runs where the grid is made and where cells are
+  legalised; seven stages without it write the same databases, 2 to 4
+  minutes faster each (run checks-verify).
+- CI from a clean clone with an empty home took 19.98 minutes (run
+  ci-8ade94a), against the aim of 20.
+- Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
+  layout.
+- Hand-off views, their read-back and their 12 planted faults (release
+  1.0's; not built for clean-67c43ac, see Open), and IR maps of every rail
+  under the workload, redrawn from clean-67c43ac (`runs/ir_final_*.png`).
 
 Open:
-- A clean `make signoff` at commit 9a7f899 does not finish in one piece.
-  The detailed route writes its database and then stops in its closing
-  timing report (STA-1670: the SPEF reader refuses the `\_` in the tree's
-  buffer names, which the routed ECO cleans only later), so `make signoff`
-  has to be started again; the release build did so. Commit d99dea4 cleans
-  those names in the report's session, and was checked on the release
-  build's detailed route in a scratch session (577 names cleaned, the
-  report ran through), but no whole build has run at that commit. The
-  cause stays: `name_by_domain` in the clock-tree stages makes the
-  escaped names, and correcting it there reruns every stage from the
-  clock tree.
-- signoff-6, the sign-off run of `make signoff` on the release build,
-  ended SIGNOFF FAIL: the out-of-memory killer stopped one tile session of
-  its routing check while release-1.0 ran beside it. The routing check
-  alone on the same build (routing-6) passes, and release-1.0 ran it too,
-  but no single `make signoff` run passed every check. Two
-  sign-off runs and the hand-off sessions do not fit in the machine's 47 GB
-  together, so `signoff run --release` belongs after `make signoff`.
-- `make signoff` from a clean checkout takes about 4.3 hours of flow (1.4
-  of them in the detailed route, 0.7 in the routed ECO) and 1.5 hours of
-  sign-off, about 5.8 hours in all, over the five asked for.
-- Setup at SS has 4.7 ps of margin and hold at FF 10.5 ps; the flow's and
-  sign-off's endpoints are compared in `runs/route-5.rst` and were the
-  same in signoff-6.
-- The tie buffers of synthesis are replaced in the routed ECO (1,040 tie
-  cells). The placement repair is where they belong, but moving the step
-  there reruns every stage from placement.
-- The project's clock report flags one tree pin at 130 ps of slew at TT,
-  the input of the leaf buffer `u_core/clkbuf_leaf_6_dom_clk`, which the
-  port's driving cell reaches over some 72 um of wire. Sign-off's limit
-  binds register clock pins, which pass.
-- Own IR analysis leaves VDD_SW 0.14% under its limit, and it counts the
-  four output banks (clocked in a quarter of the window's cycles) at their
-  share of 5 mW.
+- `make signoff` from a clean checkout has still not run in one piece.
+  Build clean-67c43ac stopped in the routed ECO's detailed route on
+  DRT-1231 (a pin left without access points next to the ECO's cells) and
+  went on after commits 558ba5a and 6d3900d (record in
+  `runs/clean-67c43ac.rst`). The stages before the routed ECO were rerun
+  at 558ba5a and wrote the same databases.
+- The routed ECO's answer to DRT-1231 reroutes the named pin's net and
+  routes again in the same session. In clean-67c43ac the second attempt
+  then routed as if from scratch (31,804 markers after its first pass,
+  against 1,258 in route-5's ECO), which costs the time of a whole
+  detailed route. Restarting the stage with those nets destroyed from the
+  start, as the tool notes advise, is not written.
+- Whether the fixed synthesis gives the same netlist in a later session or
+  on another machine is not known: it was tested in one session.
+- Run time: at HEAD the flow's stages add up to 3.3 hours (11,811 s in
+  clean-67c43ac, 1.1 hours of them in the routed ECO with its whole-design
+  reroute; about 2.8 hours without it), and the sign-off groups took
+  70 minutes after the GDS (signoff-7 and the own groups; the hand-off
+  views were not built). The sign-off groups share one `make -j 3`,
+  whose job slots count recipes, not groups: the netlist checks' many
+  compiles and simulations held the slots while the IR analysis, and the
+  hand-off after it, waited. Each group in a make of its own is not yet
+  written.
+- Sign-off of clean-67c43ac (signoff-7) fails on output budgets (-14.5
+  ps, 77 tap outputs from the clamp enable), on signal slew (20 pins at SS)
+  and on the clock bars (clock pin slew at TT, port register skew at every
+  corner). Route-5, whose routed ECO rerouted only its own nets, passed all
+  three. The next step is a routed ECO that restarts in a fresh session
+  with the nets of the pins that DRT-1231 names destroyed from the start;
+  it is not written. Hold at FF has 1.2 ps of margin on
+  `tone_tdata[9]`.
+- `make compare-timing` did not follow signoff-7 (make stops after a failed
+  sign-off); it was started by hand afterwards, and its table is not in the
+  record. Nor were the hand-off views built or read back for clean-67c43ac.
+- The tree pin at 130 ps of slew at TT that the project's clock report
+  flagged on route-5 was not looked for on clean-67c43ac, since the clock
+  report was not run on it.
+- The routed ECO frees SLVT masters for its setup sizing step (the SLVT
+  share is checked after it) and replaces the tie buffers of synthesis
+  (1,040 tie cells); placement repair is where the latter belong, but moving
+  them there reruns every stage from placement.
+- The integration guide's figures (IR, clock report, scan chains, budgets)
+  are route-5's, not yet redone for clean-67c43ac's layout.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
-  the block's outputs is optimistic there (up to 173.1 ps at SS).
-- CI takes about 26 minutes from a clean clone (run ci-d99dea4, 25.6
-  minutes, beside a sign-off run), against an aim of 20. Synthesis and the
-  floorplan stages, which run one after the other, take 21 minutes of it.
+  the block's outputs is optimistic there.
 
 ## Documents
 
@@ -149,13 +154,14 @@ self-test, the testbench, coverage and mutants through sign-off (`signoff run
 --only lock,design,bench,coverage,mutants`) and toggle coverage with its
 failure case. The flow group runs synthesis and the flow through global
 placement and scan stitching (`3_2_scan`), where each stage stops on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an unconnected supply (`check-flow-faults` plants each of these once). On
-that database it then runs the floorplan and scan check, the UPF check
-(`check-upf-placed`) and `signoff run --early`, each with its failure case,
-and the SPEF comparison's failure case. A CI run of commit d99dea4 took
-25.6 minutes from a clean clone with an empty home (run ci-d99dea4), against
-an aim of 20.
+unconstrained endpoint, a constraint that matches nothing, an illegal macro,
+an unconnected supply pin or a grid shape joined to nothing
+(`check-flow-faults` plants each of these once, with an escaped name for the
+routed ECO's check). On that database it then runs the floorplan and scan
+check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
+with its failure case, and the SPEF comparison's failure case. A CI run of
+commit 8ade94a took 19.98 minutes from a clean clone with an empty home
+(run ci-8ade94a), beside a detailed route, against an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
@@ -173,15 +179,15 @@ three groups side by side:
 
 The release bars are then judged by `signoff run signoff/umbrine_rce.toml
 --release --out build/signoff/release`, after `make signoff` has ended: the
-two sign-off runs side by side do not fit in 47 GB (signoff-6). At commit
-9a7f899 the first `make signoff` from a clean checkout stops after the
-detailed route has written its database, and a second one goes on from
-there (see Open above).
+two sign-off runs side by side do not fit in 47 GB (signoff-6).
 
 Results go to `build/`, which can be a link to a cache folder. The flow's
 stages run on 8 threads and the detailed routes on 14 (`FLOW_THREADS`,
 `ROUTE_THREADS`). A stage reruns only when the content of its scripts or of
-the database before it changes.
+the database before it changes. Synthesis runs on a copy of `rtl/` and
+`flow/` under `/tmp/umbrine_rce_synth_*` (removed afterwards) with an empty
+HOME, since its netlist otherwise follows the checkout's path length and
+HOME.
 
 ## Hand-off views
 
