@@ -290,7 +290,13 @@ three checks (signoff-5, release-1.0). Here the routed ECO's second route
 attempt rerouted every net, the clock tree's with them, which is the
 likely cause of the clock and slew misses; the output budget miss runs
 through the clamps from the clamp enable, whose wires were rerouted too.
-None of the three was traced further in this session. The flow's own
+The failing output path starts at ``dom_clamp_n``, a register on
+``aclk``, and runs through an inverter, three BUFx16f wire buffers (one of
+them 125.8 ps), a slew buffer with 64 loads and the tap clamp's AND2 to the
+``clk`` output budget of ``tap_tdata[71]``. The flow's own timing read
++3.5 ps at that output, so it does not time this path as sign-off does;
+why was not found. None of the three misses was traced
+further in this session. The flow's own
 timing of the final database read +3.5 ps at ``tap_tdata[71]``, against
 sign-off's -14.5 ps through ``dom_clamp_n``; ``make compare-timing`` did
 not follow the failed sign-off and was started by hand afterwards.
