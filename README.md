@@ -112,8 +112,10 @@ Open:
   corner). Route-5, whose routed ECO rerouted only its own nets, passed all
   three. The next step is a routed ECO that restarts in a fresh session
   with the nets of the pins that DRT-1231 names destroyed from the start;
-  it is not written. Hold at FF has 1.2 ps of margin on
-  `tone_tdata[9]`.
+  it is not written. The failing output path starts at the clamp enable
+  `u_aon/dom_clamp_n` on `aclk`; the flow's own timing read +3.5 ps at
+  that output, so the flow does not time that path as sign-off does, and
+  why was not found. Hold at FF has 1.2 ps of margin on `tone_tdata[9]`.
 - `make compare-timing` did not follow signoff-7 (make stops after a failed
   sign-off); it was started by hand afterwards, and its table is not in the
   record. Nor were the hand-off views built or read back for clean-67c43ac.
