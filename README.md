@@ -116,6 +116,9 @@ Open:
   `u_aon/dom_clamp_n` on `aclk`; the flow's own timing read +3.5 ps at
   that output, so the flow does not time that path as sign-off does, and
   why was not found. Hold at FF has 1.2 ps of margin on `tone_tdata[9]`.
+  The four misses stand in `signoff/pending`, a row each with its figure;
+  those rows were written after signoff-7 and have not been read by a whole
+  sign-off run yet.
 - `make compare-timing` did not follow signoff-7 (make stops after a failed
   sign-off); it was started by hand afterwards, and its table is not in the
   record. Nor were the hand-off views built or read back for clean-67c43ac.
