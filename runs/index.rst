@@ -482,3 +482,14 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - drc and lvs pass
      - 16,351
      - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - ci-a284fa1
+     - a284fa1
+     - CI from a clean clone with an empty home, 18.6 minutes alone on the
+       machine, passed; netlist equal to clean-67c43ac's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

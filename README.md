@@ -74,8 +74,9 @@ Closed:
 - The grid check runs where the grid is made and where cells are
   legalised; seven stages without it write the same databases, 2 to 4
   minutes faster each (run checks-verify).
-- CI from a clean clone with an empty home took 19.98 minutes (run
-  ci-8ade94a), against the aim of 20.
+- CI from a clean clone with an empty home took 18.6 minutes at commit
+  a284fa1 (run ci-a284fa1, alone on the machine) and 19.98 minutes at
+  8ade94a beside a detailed route (ci-8ade94a), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
 - Hand-off views, their read-back and their 12 planted faults (release
@@ -165,8 +166,8 @@ an unconnected supply pin or a grid shape joined to nothing
 routed ECO's check). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
-commit 8ade94a took 19.98 minutes from a clean clone with an empty home
-(run ci-8ade94a), beside a detailed route, against an aim of 20.
+commit a284fa1 took 18.6 minutes from a clean clone with an empty home
+(run ci-a284fa1), against an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
