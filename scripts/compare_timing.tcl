@@ -1,14 +1,14 @@
 # Flow and sign-off endpoints side by side
 
-source [file join [file dirname [info script]] .. flow scripts late.tcl]
+source [file join [file dirname [info script]] .. flow scripts routed.tcl]
 
 # Read the final database with the flow's views and its extracted wires
-# in sign-off's func mode
+# in sign-off's func mode, and the SDC after the wires (see routed.tcl)
 set env(INPUT) $env(DATABASE)
 set env(SIGNOFF_MODE) func
-open_late_stage
-read_spef -corner slow $env(SPEF)
-read_spef -corner fast $env(SPEF)
+open_routed_db
+load_routed_wires $env(SPEF)
+read_routed_constraints
 
 # Read sign-off's endpoint slacks of one mode
 # Setup comes from the slow corner and hold from the fast one, as in the flow.

@@ -1,32 +1,26 @@
 # Routed ECO
+# Two kinds of session do the work: one measures on extracted wires and
+# chooses the flavour swaps (5_3_eco_measure.tcl), and one applies them,
+# repairs, places and routes (5_3_eco_apply.tcl). This session runs them, and
+# starts the second again when its router stops on a pin without access
+# points.
 
-source [file join [file dirname [info script]] late.tcl]
-source [file join [file dirname [info script]] 5_3_eco_names.tcl]
-source [file join [file dirname [info script]] 5_3_eco_cells.tcl]
+source [file join [file dirname [info script]] open.tcl]
 
 # Time in sign-off's func mode
 # The flow's own mode leaves scan_en timed for hold, which no sign-off mode
 # does, and its hold misses at SE pins would take delay cells for nothing.
 # Scan inputs are checked in func mode as in shift, and off mode times a
-# subset of func.
+# subset of func. Both sessions inherit the mode.
 set env(SIGNOFF_MODE) func
-set eco_route_iterations 24
-# Hold margin at both corners
-# make compare-timing on route-4 found the flow's hold at the fast corner up
-# to 5.2 ps better than sign-off's (window_save registers +5.7 ps in the
-# flow, +0.5 ps at sign-off), so the 5 ps of late.tcl left nothing there.
-set eco_hold_margin 12
-# Delay cells at endpoints that hold repair leaves, and the setup slack that
-# such an endpoint must have
-set hold_delay_master HB2xp67_ASAP7_75t_R
-set hold_delay_setup 100
+set threads [ord::thread_count]
 
 # Choose the swaps on extracted wires
 # Extraction drops the router's patches from the database, so the swaps are
-# chosen in a session of its own and applied to the database read here.
+# chosen in a session of its own and applied in the next.
 set swaps $env(FLOW_BUILD)/reports/5_3_eco.swaps
 file delete -force $swaps
-if {[catch {exec env SWAPS=$swaps openroad -threads [ord::thread_count] -exit -no_init \
+if {[catch {exec env SWAPS=$swaps openroad -threads $threads -exit -no_init \
     [file join $script_dir 5_3_eco_measure.tcl] >@ stdout 2>@ stderr} message]} {
   flow_fail "the measuring session failed: $message"
 }
@@ -34,235 +28,53 @@ if {![file exists $swaps]} {
   flow_fail "the measuring session wrote no swaps"
 }
 
-# Swap the cells
-# The names are cleaned as in the measuring session, whose swap list uses them.
-open_late_stage
-clean_escaped_names
-set block [ord::get_db_block]
-set file [open $swaps]
-set count 0
-foreach line [split [string trim [read $file]] "\n"] {
-  if {$line eq ""} {
-    continue
-  }
-  lassign $line name master
-  set inst [$block findInst $name]
-  set other [[ord::get_db] findMaster $master]
-  if {$inst eq "NULL" || $other eq "NULL"} {
-    flow_fail "swap list: unknown instance or master in '$line'"
-  }
-  $inst swapMaster $other
-  incr count
-}
-close $file
-puts "flow: $count cells swapped"
-if {[report_vt_share] > $slvt_limit} {
-  flow_fail "SLVT share is over [expr {100 * $slvt_limit}]% after the ECO"
-}
-
-# Time on the measured wires
-# The swaps change no wire, so the measuring session's extraction still holds.
-set spef $env(FLOW_BUILD)/reports/5_3_eco.spef
-read_spef -corner slow $spef
-read_spef -corner fast $spef
-
-# Note each cell's master and place ahead of the repairs
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Open the routing to changes
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
-# Replace the buffers behind tie cells
-replace_tie_buffers
-
-# Repair slew and capacitance on the extracted wires
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-
-# Size up cells on the setup paths under the swaps' target
-# The measuring session's swaps stop where every cell of a path is SLVT or
-# where a cell's own hold slack is under the floor. In build clean-67c43ac
-# they left 13 paths from tap_tready into the tap data registers at +1.1 to
-# +2.7 ps with every cell SLVT, and in route-5 the ECO's later changes took
-# 3.7 ps from the measured worst path. SLVT masters are freed for this step
-# alone, since the paths' cells are SLVT already; it adds no buffer and swaps
-# no flavour on purpose, and the SLVT share is checked after it. Resized
-# cells are placed and their nets rerouted below with the rest.
-set eco_sizing_target 8
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-repair_timing -setup -setup_margin $eco_sizing_target -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_vt_swap -skip_last_gasp
-bar_cells
-puts [format "flow: setup %.1f ps after sizing" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-if {[report_vt_share] > $slvt_limit} {
-  flow_fail "SLVT share is over [expr {100 * $slvt_limit}]% after sizing"
-}
-
-# Repair hold at both corners with delay cells
-free_hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_floor -skip_pin_swap
-
-# Delay the endpoints that the repair left, in up to two rounds
-for {set round 1} {$round <= 2} {incr round} {
-  lassign [delay_hold_misses $eco_hold_margin $hold_delay_master $hold_delay_setup] added left
-  puts "flow: round $round, $added delay cells at endpoints under the hold margin, [llength $left] left without one"
-  if {!$added} {
-    break
-  }
-}
-
-# Place the new and resized cells
-# Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-place_late_cells
-clean_escaped_names
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    dict set changed $name $inst
-  }
-}
-puts "flow: [dict size $changed] cells added, resized or moved"
-
-# Reroute the nets of the changed cells
-set rerouted {}
-foreach inst [dict values $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# Reroute the nets of the detailed route's last violations too
-# In run route-4 one M3 spacing marker outlived 52 router iterations.
-set route_report $env(FLOW_BUILD)/reports/5_2_detail_route.drc.rpt
-set markers [route_violations $route_report]
-set channel [open $route_report]
-set marked 0
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^\s*srcs:} $line]} {
-    continue
-  }
-  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet [string map {\\ ""} $name]]
-    if {$net eq "NULL" || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr marked
-  }
-}
-close $channel
-puts "flow: [dict size $rerouted] nets rerouted, $marked of them for the $markers markers of the detailed route"
-if {$markers && !$marked} {
-  puts "flow: note: no net named in $route_report, so its markers are left to the router"
-}
-
-global_route -end_incremental
-
-# Route, and route again where a pin lost its access points
+# Apply the ECO, and start again where a pin lost its access points
 # In build clean-67c43ac the router stopped 20% into its first pass with
 # DRT-1231 on the SE pin of a flip-flop whose net the ECO had not touched
 # (u_core/u_output/buffer_data[0][92]), a neighbour of the cells that it had
-# placed. The router names the pin only in its log, so each attempt reads the
-# stage's log for the pins named since the last one, destroys their nets'
-# wires, opens the global route again for them and routes again. Any other
-# stop, or a DRT-1231 whose pin is not found in the log, fails the stage.
-set drc_report $env(FLOW_BUILD)/reports/5_3_eco.drc.rpt
-set stage_log $env(FLOW_BUILD)/logs/5_3_eco.log
+# placed. Rerouting that net and routing again in the same session made the
+# router rip up and route the whole design (31,804 markers after its first
+# pass, 39.5 minutes), and sign-off then failed slew, clock slew and port
+# skew on that layout (run signoff-7). So each stop on DRT-1231 ends the
+# session; the pins that its log names are added to a list, and a new
+# session from the routed database destroys the wires of their nets along
+# with the ECO's own before it routes. The ECO is deterministic, so a new
+# session meets the same pins. Any other failure, a DRT-1231 whose pins are
+# all listed already, or more attempts than allowed fail the stage.
+set access $env(FLOW_BUILD)/reports/5_3_eco.access
+file delete -force $access
+set access_pins {}
 set access_attempts 4
-set access_nets {}
 for {set attempt 1} {1} {incr attempt} {
-  set log_start [expr {[file exists $stage_log] ? [file size $stage_log] : 0}]
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $eco_route_iterations -verbose 1} message]} {
+  set log $env(FLOW_BUILD)/logs/5_3_eco.apply$attempt.log
+  file mkdir [file dirname $log]
+  if {![catch {exec env SWAPS=$swaps ACCESS_PINS=$access openroad -threads $threads -exit -no_init \
+      [file join $script_dir 5_3_eco_apply.tcl] |& tee $log >@ stdout 2>@ stderr} message]} {
+    puts "flow: the ECO session of attempt $attempt passed"
     break
   }
-  if {$message ne "DRT-1231" || $attempt > $access_attempts} {
-    flow_fail "detailed route stopped: $message (attempt $attempt)"
-  }
-  after 500
-  if {![file exists $stage_log]} {
-    flow_fail "detailed route stopped: DRT-1231, and there is no stage log $stage_log that names the pin"
-  }
-  set channel [open $stage_log]
-  seek $channel $log_start
+  set channel [open $log]
   set text [read $channel]
   close $channel
+  if {![regexp -line {^flow: detailed route stopped on DRT-1231$} $text]} {
+    flow_fail "the ECO session of attempt $attempt failed: $message"
+  }
   set names {}
   foreach {- name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    lappend names $name
+    if {$name ni $access_pins} {
+      lappend names $name
+    }
   }
-  set found 0
-  global_route -start_incremental
-  foreach name [lsort -unique $names] {
-    # The router prints the name as the database holds it, with escaped
-    # brackets; the form without escapes is tried too.
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$split - 1}]]]]
-    }
-    if {$inst eq "NULL"} {
-      flow_fail "DRT-1231 names $name, which is not a pin of this database"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      flow_fail "DRT-1231 names $name, which is not a connected pin of this database"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend access_nets [$net getName]
-    incr found
+  set names [lsort -unique $names]
+  if {![llength $names]} {
+    flow_fail "attempt $attempt stopped on DRT-1231, and its log names no pin that is not listed already"
   }
-  global_route -end_incremental
-  if {!$found} {
-    flow_fail "detailed route stopped: DRT-1231, and the log names no pin"
+  if {$attempt >= $access_attempts} {
+    flow_fail "attempt $attempt stopped on DRT-1231 at $names, and no attempt is left"
   }
-  puts "flow: route attempt $attempt stopped on DRT-1231; $found nets of pins without access rerouted: [lrange $access_nets end-[expr {$found - 1}] end]"
+  lappend access_pins {*}$names
+  set channel [open $access w]
+  puts $channel [join $access_pins "\n"]
+  close $channel
+  puts "flow: attempt $attempt stopped on DRT-1231; the next destroys the wires of the nets of [llength $access_pins] pins: $access_pins"
 }
-set violations [route_violations $drc_report]
-puts "flow: $violations routing violations after the ECO route"
-if {$violations} {
-  # Keep the routed layout for a look before failing
-  write_db $env(FLOW_BUILD)/db/5_3_eco.unchecked.odb
-  flow_fail "$violations routing violations after the ECO route, see $drc_report"
-}
-
-# Check the stage
-check_escaped_names
-check_routed_nets
-check_macros
-check_supplies cells
-check_domains
-check_constraints
-close_stage

@@ -145,3 +145,49 @@ proc delay_hold_misses {margin master setup_floor} {
   }
   return [list $added $left]
 }
+
+proc wire_slew_nets {limit length} {
+  # Signal nets of at least length um with a load pin over limit ps
+  # Nets are read from the timer, whose pins need no name lookup.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set found {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set box [$db_net getTermBBox]
+    if {[$box dx] + [$box dy] < $length * $dbu} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        break
+      }
+      if {[get_property $pin slew_max] > $limit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc repair_wire_slews {limit margin length split} {
+  # Split the wires of nets whose far loads see too much slew
+  # repair_design judges a net by its driver's slew. In build clean-67c43ac a
+  # BUFx2 drove ten crossbar gates 155 um along the strip, and AO21x1 gates
+  # single loads 76 to 82 um away: the driver pins met the 320 ps limit, and
+  # the wire took the far pins to 340 to 379 ps at the slow corner after the
+  # detailed route (427 ps at sign-off, run signoff-7), in every stage from
+  # the tree on. Each net of at least length um with a load over the limit
+  # less the margin is repaired on its own with a maximum wire length of
+  # split um, which puts buffers along it.
+  set nets [wire_slew_nets [expr {$limit - $margin}] $length]
+  foreach net $nets {
+    rsz::repair_net_cmd $net [sta::distance_ui_sta $split] $margin $margin
+  }
+  puts "flow: [llength $nets] nets with a load over [expr {$limit - $margin}] ps split at $split um: [lmap net $nets {get_full_name $net}]"
+  set left [wire_slew_nets [expr {$limit - $margin}] $length]
+  puts "flow: [llength $left] such nets left: [lmap net $left {get_full_name $net}]"
+}

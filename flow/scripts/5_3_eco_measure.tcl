@@ -1,10 +1,11 @@
 # Routed ECO on extracted wires
 
-source [file join [file dirname [info script]] late.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 source [file join [file dirname [info script]] 5_3_eco_names.tcl]
-open_late_stage
+open_routed_db
 clean_escaped_names
-extract_corners $env(FLOW_BUILD)/reports/5_3_eco.spef
+load_routed_wires $env(FLOW_BUILD)/reports/5_3_eco.spef extract
+read_routed_constraints
 
 # Balance aclk against the extracted clk tree
 # No wire is changed here: the detailed router, run again on a database read

@@ -101,6 +101,9 @@ write_sdc -no_timestamp $db_dir/6_final.sdc
 close_stage
 
 # Extract and time the final layout
-extract_corners $db_dir/6_final.spef
-report_clock_tree 6_final
-report_late_timing 6_final
+# In a session of its own, which reads the SDC after the extracted wires
+# (see routed.tcl).
+if {[catch {exec env INPUT=$env(OUTPUT) SPEF=$db_dir/6_final.spef openroad -threads [ord::thread_count] -exit -no_init \
+    [file join $script_dir 6_final_timing.tcl] >@ stdout 2>@ stderr} message]} {
+  flow_fail "the final timing session failed: $message"
+}

@@ -59,6 +59,11 @@ switch $fault {
     $inst rename "[$inst getName]\\_fault"
     check_escaped_names
   }
+  wires {
+    # Read the SDC of a routed session before its extracted wires
+    source flow/scripts/routed.tcl
+    read_routed_constraints
+  }
   default {
     puts "flow-fault: unknown fault $fault"
     exit 2
