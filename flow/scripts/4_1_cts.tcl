@@ -38,10 +38,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 
-# Size up the drivers of slow clock pins
+# Size up the drivers of slow clock pins, and split the widest nets
 # Each pass is legalized before the next one measures, so that the drivers
-# are measured where they will stay.
-for {set pass 0} {$pass < 6} {incr pass} {
+# are measured where they will stay. In build clean-67c43ac the tree builder
+# left BUFx24 drivers, the largest size, on nets whose loads spread 90 to
+# 200 um (the clock gates' own tree and the gated trees of the ingress units
+# and the crossbar): 31 drivers stayed over the limit, and sign-off found 25
+# register clock pins over 60 ps at TT (run signoff-7). Such a driver now
+# gets a repeater for its far loads (split_clock_net in late.tcl). On that
+# build's placed database no register clock pin was left over 60 ps at any
+# corner after the tree repair, against 49 at TT before (estimated wires,
+# run tree-split).
+for {set pass 0} {$pass < 10} {incr pass} {
   set_wire_rc -clock -resistance $clock_slew_resistance -capacitance $clock_slew_capacitance
   estimate_parasitics -placement
   set drivers {}
@@ -56,19 +64,22 @@ for {set pass 0} {$pass < 6} {incr pass} {
     }
   }
   set resized 0
+  set split 0
   foreach inst [dict keys $drivers] {
     set index [lsearch $clock_driver_sizes [[$inst getMaster] getName]]
     if {$index >= 0 && [lindex $clock_driver_sizes [expr {$index + 1}]] ne ""} {
       $inst swapMaster [[ord::get_db] findMaster [lindex $clock_driver_sizes [expr {$index + 1}]]]
       incr resized
+    } elseif {[string match BUF* [[$inst getMaster] getName]] && [split_clock_net $inst $clock_split_span] ne ""} {
+      incr split
     }
   }
-  puts "flow: [dict size $drivers] clock drivers over $clock_slew_limit ps, $resized resized"
+  puts "flow: [dict size $drivers] clock drivers over $clock_slew_limit ps, $resized resized, $split split"
   set_wire_rc -clock -layer $clock_wire_layer
 
   # Legalize the trees in their domains
   place_late_cells
-  if {!$resized} {
+  if {!$resized && !$split} {
     break
   }
 }

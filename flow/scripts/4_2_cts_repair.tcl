@@ -84,6 +84,73 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Move the clock gates of late port registers up their tree
+# A port register that arrives after the window cannot be delayed into it.
+# In build clean-67c43ac the tree builder put the clock gates on a tree of
+# their own (CTS-0011, "for macros") and padded two of them with delay
+# buffers; the shift registers behind them (u_core/shift_q, port registers of
+# the tone input) arrived up to 78 ps after the clk mean at the slow corner,
+# 48 of 517 port registers outside the window (73.5 ps at sign-off, run
+# signoff-7). The clock gate ahead of such a register (through buffers only)
+# moves from the buffer that drives it to that buffer's input, in up to two
+# passes. On that build this moved two gates three times and left no port
+# register outside the window at SS, TT or FF (estimated wires, run
+# tree-split).
+set gate_moves 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {[dict get $means slow] * 1e12}]
+  set gates {}
+  set late 0
+  dict for {pin corners} $pins {
+    set register [sta::get_full_name [$pin instance]]
+    if {![dict exists $port_registers $register] || [dict get $corners slow] * 1e12 - $mean <= $port_window} {
+      continue
+    }
+    incr late
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property [get_pins [sta::get_full_name $pin]] lib_pin_name]] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        dict set gates [$driver getName] $driver
+        break
+      }
+      if {![string match BUF* $master]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  set moved 0
+  dict for {gate_name gate} $gates {
+    set clock_pin [$gate findITerm CLK]
+    set leaf [clock_driver [$clock_pin getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set upper [[$leaf findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]]} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moved
+    puts "flow: clock gate $gate_name moved from the output of [$leaf getName] to its input"
+  }
+  incr gate_moves $moved
+  puts [format "flow: pass %d, %d port registers more than %.1f ps after the clk mean at the slow corner, behind %d clock gates, %d moved up" \
+    $pass $late $port_window [dict size $gates] $moved]
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Repair slew, capacitance and fanout
 # The tree builder moves clock gates to the middle of their sinks, which
 # stretches their enable nets. Routing detours and the extracted wires left

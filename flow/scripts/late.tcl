@@ -16,6 +16,9 @@ set clock_slew_resistance 2.87e-02
 set clock_slew_capacitance 1.63e-01
 set clock_layers M4-M7
 set clock_slew_limit 60
+# A clock driver at its largest size whose loads spread wider than this (um)
+# gets a repeater for its far loads
+set clock_split_span 30
 set domain_gate_master ICGx5_ASAP7_75t_L
 set clock_gate_master ICGx2_ASAP7_75t_L
 set aclk_delay_buffer BUFx4f_ASAP7_75t_SL
@@ -409,4 +412,92 @@ proc clock_tree_pins {port} {
     }
   }
   return $found
+}
+
+proc split_clock_net {inst span} {
+  # Put a repeater ahead of the far loads of a clock driver, and return it
+  # The loads are cut at the widest gap along the axis where they spread
+  # most. The part away from the driver moves to a repeater of the driver's
+  # own master, placed midway between the driver and that part's centre and
+  # driven by the driver's net, so that each of the two wires is about half
+  # as long. Under span um of spread nothing is done and "" is returned.
+  # A copy of the driver fed from the driver's input instead (same depth)
+  # left 335 ps of slew on the input wire of one copy (run tree-split).
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [output_net $inst]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] < 2} {
+    return ""
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$dx + $dy < $span * $dbu} {
+    return ""
+  }
+  set axis [expr {$dy >= $dx ? 2 : 1}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  lassign [$inst getLocation] x y
+  set here [expr {$axis == 2 ? $y : $x}]
+  set low_mid [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2}]
+  set high_mid [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2}]
+  set far [expr {abs($here - $low_mid) > abs($here - $high_mid) ? $low : $high}]
+  set cx [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]))}]
+  set cy [expr {round([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]))}]
+  global clock_splits
+  if {![info exists clock_splits]} {
+    set clock_splits 0
+  }
+  set name clock_split_[incr clock_splits]
+  set repeater [odb::dbInst_create $block [$inst getMaster] $name]
+  set repeater_net [odb::dbNet_create $block ${name}_net]
+  $repeater_net setSigType CLOCK
+  foreach iterm [$repeater getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $repeater_net
+    }
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  $repeater setLocation [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}]
+  $repeater setPlacementStatus PLACED
+  return $repeater
+}
+
+proc clock_driver {net} {
+  # The instance that drives a net, or ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
