@@ -1,6 +1,6 @@
-==============================================================
-Clean build of commit 67c43ac, continued at commit 558ba5a
-==============================================================
+==========================================================================
+Clean build of commit 67c43ac, continued at commits 558ba5a and 152cd76
+==========================================================================
 
 Build clean-67c43ac is a clean clone of commit 67c43ac with an empty build
 folder (``/var/cache/umbrine-build/clean-67c43ac`` on the build machine).
@@ -18,6 +18,9 @@ signoff JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14`` runs:
    nets of such pins and sizes the setup paths that the routed ECO's swaps
    leave under their target, and ``make signoff`` was started again at
    21:26.
+
+A third ``make signoff``, at commit 152cd76 on 2026-12-28, reran the
+routed ECO and what follows it (section "The third make signoff" below).
 
 So a clean ``make signoff`` did not run in one piece in this session
 either. The build did not reproduce the release build's layout:
@@ -330,3 +333,167 @@ The project's own groups on the final layout:
 
 ``runs/route.png`` was drawn from this build's final database (``make
 route-picture`` in the clone).
+
+The third make signoff (commit 152cd76)
+---------------------------------------
+
+signoff-7's three misses were traced in the next session, on this build's
+databases, before anything was rerun:
+
+- Output budgets (run ref-order). The SDC's port budgets refer to the
+  register whose clock arrival is nearest the clock's mean at the moment
+  the SDC is read (``at_mean_arrival`` of the sign-off installation). The
+  flow's routed sessions read the SDC before the extracted wires, so the
+  register was chosen on estimated wires:
+  ``u_core/g_smoother[1].u_smoother/read_word[12]``, whose extracted
+  arrival at the slow corner is 456.8 ps against a mean of 440.75 ps. The
+  flow's output budgets were therefore 16.0 ps looser than sign-off's, and
+  it read +3.5 ps at ``tap_tdata[71]`` where sign-off read -14.5 ps. A
+  scratch session that reads the same final database and SPEF first and
+  the SDC last chose ``first_factor[0][1]`` (0.0 ps from the mean at both
+  corners) and read -15.0 ps on that path, arrival 990.86 ps in both.
+- Slew. The crossbar pins over 320 ps were in the flow's own reports from
+  the tree repair on (36 pins at 4_2, 379 ps after the detailed route,
+  427.7 ps at sign-off after the whole-design reroute). Their nets are a
+  BUFx2 driving ten AND3 gates, three beside it and seven 155 um along the
+  strip, and AO21x1 gates driving one load 76 to 82 um away. The drivers'
+  own pins meet the limit, and ``repair_design`` judges a net by its driver
+  (on the tree repair's database it found 1 slew violation where the
+  report lists 36), so the far pins were never repaired.
+- Clock bars. The project's clock report on the detailed route's database
+  and SPEF (run clock-report-5_2, before any ECO) already gave 48 and 16
+  port registers outside the window at SS and TT and a tree pin at 105.0
+  ps at TT; the tree repair's database on estimated wires gave 48 and 16,
+  and 49 register clock pins over 60 ps at TT. So the tree stages made
+  them, not the ECO's reroute, as signoff/pending had said (see "Clock
+  trees" below).
+
+Commit 152cd76 changed the routed ECO: each of its sessions on the routed
+database reads the SDC after the extracted wires (``routed.tcl``); a stop
+of the router on DRT-1231 ends the ECO session, and a new one destroys the
+named pin's net along with the ECO's own before it routes; nets whose far
+loads exceed 310 ps get buffers along the wire (``repair_wire_slews``).
+The final timing report moved into a session of its own for the same
+reason. The clone was pulled to 152cd76 and ``make signoff
+JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14`` started at 01:31 UTC.
+
+- Synthesis reran (its make file's content had changed at d95203a) and
+  gave the same netlist, so nothing up to the detailed route reran; 411 s.
+- Routed ECO, 3,179 s (peak 25.8 GB). The measuring session, now with the
+  budgets of the extracted wires, swapped 213 cells to SLVT on setup misses
+  and 14 to RVT on hold misses (setup +19.7 ps, hold -29.4 ps in func
+  mode). The ECO session replaced 269 tie buffers by 1,040 tie cells,
+  repaired slew on 37 nets (46 buffers), split 3 crossbar nets (7 buffers,
+  none left over 310 ps), found no setup path under the sizing target, and
+  added 153 hold buffers and two delay cells at ``u_core/sample_q[9]``
+  (the second round read -12.1 ps there after the first cell; not
+  explained). 1,258 cells changed and 1,467 nets were rerouted. The first
+  session stopped on DRT-1231 at the same pin as before
+  (``u_core/u_output/buffer_data[0][92]`` SE) about 9 minutes into its
+  route; the second destroyed that pin's net too and routed: 1,698 markers
+  after the first pass, 0 after the fifth, 18.5 minutes in the router.
+  SLVT share 20.8%.
+- Fill 147 s; final views 806 s (its timing session reads the SDC after
+  the extraction, about 2 minutes more); GDS merge under a minute.
+- The flow's final timing (flow mode): setup +20.8 ps at
+  ``u_core/u_output/tap_tdata[81]``; hold -60.3 ps, on three paths from
+  the ``test_mode`` port into the controller's ``aclk`` registers, which
+  the flow's own mode leaves free and which every sign-off mode holds
+  constant (so no sign-off mode times them). The routed ECO times in func
+  mode and does not see them either.
+- ``make signoff`` ended at 04:13 after 9,744 s: sign-off failed, so make
+  stopped there; the own groups and the hand-off ran to the end beside it.
+
+signoff-8, the whole ``signoff run --record -j 10`` of that make:
+SIGNOFF FAIL, 25 checks passed; slack and electrical failed only on
+their pending rows, which sign-off named stale ("nothing fails under the
+pending row ... remove the row"); clocks open (failing items under their
+pending rows); lock compared; record not applicable (it wrote
+``runs/signoff.csv``, committed from this run).
+
+- slack, every mode and corner: register setup +21.3 ps at SS
+  (``tap_tready`` to ``u_core/u_output/tap_tdata[81]``); output budgets
+  +33.2 ps at SS (``dom_clamp_n`` to ``tap_tdata[120]``), against -14.5
+  ps in signoff-7; hold +29.5 ps at SS, +19.2 ps at TT and +9.4 ps at FF
+  (``u_core/g_ingress[2].u_ingress/request_data[122]``), against +1.2 ps
+  at FF in signoff-7; output hold +36.3 ps at FF.
+- electrical: 0 pins over the slew limit at any corner (worst 315.5 ps at
+  SS at ``u_core/_5817_/B``), against 20 in signoff-7; capacitance passes.
+- clocks: 30 of 12,429 clock pins over 60 ps at TT (worst 107.8 ps at
+  ``u_core/g_ingress[3].u_ingress/hold_sample[9]``); 48, 16 and 13 of 517
+  ``clk`` port registers beyond 44.4 ps at SS, TT and FF (worst 74.1 ps at
+  ``u_core/shift_q[9]``); ``aclk`` passes.
+- Passed: power 83.06 mW at TT; sign-off IR drop VDD_SW 1.18%, VSS 1.20%,
+  VDD_AON 0.69%; size 1.0381e5 cells; cell area 16,351.1 um2; wire 851,543
+  um; routing 0 of 126,558 nets open, 0 violations; drc (258 rules) and
+  lvs pass; equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states on
+  random cycles); bench 15 of 15, gatesim 22 of 22; mutants 26 of 30 and
+  19 of 20; lines 99.6%, branches 99.4%; latency 10,911 cycles.
+
+``make compare-timing`` on signoff-8 (run by hand, since make stopped at
+the failed sign-off): the ten worst setup endpoints at SS are the same on
+both sides and in the same order (tap data registers from ``tap_tready``),
+the flow 0.5 ps worse on each (20.8 against 21.3 ps); the ten worst hold
+endpoints at FF and at SS are the same, with equal slacks (9.4 ps at FF).
+So the flow and sign-off now agree on the paths that bind.
+
+The project's own groups on this layout, from the same make: crossing
+check on database and netlist pass (164 clamps, 124,686 cells of
+``u_core``, 987 cells on always-on nets), every planted fault caught;
+four-state power-down in idle, in a tap packet, in the transform and with
+a frame waiting (409.4, 5,455.7, 1,746.2 and 719.1 ns), resets (87.2 ns)
+and scan shift (9 chains, 1,742 cycles, 17,466.6 ns) pass, each planted
+fault caught; check-upf passes (164 clamps; the wrong element caught);
+pin-map passes (375 ports, both faults caught); ``make ir-final``: VDD_SW
+14.65 mV (2.33%), VDD_AON 1.03%, VSS 2.50%, the foreign activity refused.
+The hand-off views were built and read back: every view check passes
+(timing views within 10 ps of the flat layout at each corner, output hold
+up to 190.8 ps optimistic at SS as listed), and all 12 planted faults
+are caught. ``runs/route.png`` is this layout (``make route-picture`` in
+the clone).
+
+Clock trees (run tree-split)
+----------------------------
+
+The clock misses come from the tree stages, so they were worked on the
+detailed placement's database of this build in scratch folders, judging
+at the tree repair with the project's clock report extended by a count of
+register clock pins over 60 ps (one corner per session, estimated wires).
+On this build the tree repair's estimates matched the detailed route's
+extraction for the port registers (48 and 16 outside at SS and TT both
+ways) and overstated the clock pin slew (49 pins at TT against sign-off's
+25 to 30).
+
+- The tree builder puts the 57 clock gates on a tree of their own
+  (CTS-0011, "for macros") and leaves leaf nets of 90 to 200 um under
+  BUFx24 drivers, the largest size, both on that tree and in the gated
+  trees of the ingress units and the crossbar; 31 drivers stay over the
+  limit after sizing. Splitting such a net with a copy of the driver fed
+  from the driver's input (same depth) cleared the register pins but left
+  335 ps of slew on one copy's input wire. A repeater of the driver's
+  master midway to the far loads, driven by the driver's net, left no
+  register clock pin over 60 ps at any corner (worst 57.4 ps at TT, 59.6
+  ps at SS), against 49 at TT before.
+- The late port registers are the shift registers ``u_core/shift_q``
+  behind two clock gates that the tree builder padded with delay buffers
+  (``delaybuf_18_clk``, ``delaybuf_27_clk``). Moving each late register's
+  clock pin up its own branch past two buffers left 80 outside at SS, so
+  it was dropped. Moving the clock gate ahead of them from its driving
+  buffer's output to that buffer's input (two gates, three moves in two
+  passes) left no port register outside the window at SS, TT or FF (worst
+  +16.8 ps at SS).
+- With both, the global route has no overflow and reads setup +2.2 ps
+  (TNS 0) and hold -8.5 ps, against -29.8 ps (TNS -2,432 ps) and -15.0 ps
+  on this build's own global route.
+
+Commit 5ab757a puts both into the tree stages (``split_clock_net`` in
+4_1, the clock gate moves in 4_2); the committed scripts wrote the same
+4_1 and 4_2 databases (SHA-256) as the scratch runs. Nothing after the
+global route was run with them in this record (see run tree-5ab757a).
+
+Stage times of the third make signoff: synthesis 411 s, routed ECO 3,179
+s, fill 147 s, final views 806 s, sign-off and own groups 86 minutes
+after the GDS (02:47 to 04:13, beside the tree experiments). With the
+second run's times for the stages before the routed ECO (the table
+above), the flow adds up to 11,074 s (3.1 h) with 152cd76's routed ECO,
+one DRT-1231 restart included (about 10 minutes of it).

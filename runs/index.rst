@@ -493,3 +493,53 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 
      - 
      - 
+   * - ref-order
+     - de4b858 (clean-67c43ac's final database of 6d3900d)
+     - scratch sessions on signoff-7's layout: with the SDC read before the SPEF the clk budgets refer to a register 16.0 ps after the slow mean (+3.5 ps at ``tap_tdata[71]``); read after it, 0.0 ps from the mean and -15.0 ps, as sign-off's -14.5 ps
+     - -15.0 (flow, output budget, SDC after the wires)
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - clock-report-5_2
+     - de4b858 (clean-67c43ac's detailed route database and SPEF)
+     - project's clock report at SS and TT before any ECO: 48 and 16 of 517 port registers outside 44.4 ps, tree pin 105.0 ps at TT, so the clock misses come from the tree stages
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - clean-67c43ac-3
+     - 152cd76
+     - third ``make signoff`` in the clone: synthesis (same netlist), routed ECO (DRT-1231 at the same pin, a new session routed it: 0 markers), fill, final views; 9,744 s
+     - +20.8 (flow, final database)
+     - 0
+     - -60.3 ps (flow mode, ``test_mode`` into ``aclk`` registers; timed by no sign-off mode)
+     - 0 (global route)
+     - 0
+     - 16,351
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - signoff-8
+     - 152cd76 (clean-67c43ac's final database)
+     - ``signoff run --record`` of ``make signoff``: SIGNOFF FAIL, 25 passed; slack and electrical pass but for their stale pending rows; clocks open (clock pin slew 30 pins at TT, port register skew 48/16/13); lock passed; compare-timing: top ten setup and hold endpoints the same, setup 0.5 ps apart, hold equal
+     - +21.3 (registers; output budgets +33.2)
+     - 0
+     - +9.4 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,351
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - tree-split
+     - 5ab757a (scratch runs on clean-67c43ac's detailed placement)
+     - tree variants judged at the tree repair (estimated wires): repeaters on wide clock leaf nets and clock gates of late port registers moved up leave 0 register clock pins over 60 ps and 0 port registers outside the window at SS, TT and FF (49 pins and 48/16 before); global route after them: no overflow
+     - +2.2 (global route, against -29.8)
+     - 0 (against -2.432)
+     - -8.5 ps (global route)
+     - 0
+     -
+     -
+     - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_

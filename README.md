@@ -10,52 +10,56 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-67c43ac (run clean-67c43ac-2): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-67c43ac (run clean-67c43ac-3): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Targets and results
 
-The flow at the head of the repository builds the layout of build
-clean-67c43ac (record `runs/clean-67c43ac.rst`), and that layout is not
-signed off: its sign-off run signoff-7 (`signoff run --record`, every mode
-at every corner) gives SIGNOFF FAIL, 25 checks passed and three failed
-(slack, clocks, electrical). All three misses appeared after the routed
-ECO's detailed route, which stopped on DRT-1231 and, on its second attempt
-in the same session, rerouted the whole design rather than the ECO's nets.
-The project's own checks that ran pass; the hand-off views were not built
-in that run, since `make signoff` stops after a failed sign-off. Release
-1.0 (tag v1.0, commit 9a7f899) is signed off on route-5's layout: its
-`signoff run --release` (release-1.0) gave SIGNOFF PASS, and its figures
-are in `runs/release-1.0.rst`.
+The figures below are those of build clean-67c43ac's layout after the
+routed ECO of commit 152cd76 (record `runs/clean-67c43ac.rst`, third
+`make signoff`), and that layout is not signed off: its sign-off run
+signoff-8 (`signoff run --record`, every mode at every corner) gives
+SIGNOFF FAIL with 25 checks passed. Only the clock bars miss (clock pin
+slew at TT and `clk` port register skew, both under pending rows); slack
+and electrical pass on the layout and failed only because their pending
+rows were still listed, which commit 5ab757a removes. The project's own
+checks and the hand-off views with their read-back pass on it. HEAD's
+flow differs from that layout from the clock tree on (commit 5ab757a,
+aimed at the clock misses), and HEAD's layout has been built only as far
+as noted under Open. Release 1.0 (tag v1.0, commit 9a7f899) is signed off
+on route-5's layout: its `signoff run --release` (release-1.0) gave
+SIGNOFF PASS, and its figures are in `runs/release-1.0.rst`.
 
-| Target | Requirement | Measured on clean-67c43ac | Run |
+| Target | Requirement | Measured on clean-67c43ac (152cd76) | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +25.3 ps (`u_core/u_output/chain_sel[1]` to `tap_tdata[42]`); output budgets missed: -14.5 ps from `u_aon/dom_clamp_n` to `tap_tdata[71]`, 77 of 182 outputs, 0.493 ns in all | signoff-7 |
-| Hold at every corner | slack >= 0 | +1.2 ps at FF, +5.2 ps at TT, +6.5 ps at SS (`tone_tdata[9]` to `u_core/sample_q[9]`); output hold +36.1 ps at FF | signoff-7 |
-| Slew and capacitance | Liberty and SDC limits | slew missed: 20 pins over at SS (worst 427.7 ps at `u_core/u_crossbar/_5489_/B` against 320 ps), 7 at TT and FF; capacitance passes | signoff-7 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | missed: 25 of 12,429 pins over at TT (worst 106.8 ps); 48 of 517 port registers over at SS (worst 73.5 ps against 44.4 ps), 16 at TT, 8 at FF | signoff-7 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-7 |
-| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-7 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,810 as sign-off rounds it) | signoff-7 |
-| SLVT share | at most 25% of cells | 20.6% after the routed ECO | clean-67c43ac-2 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,351 um2 | signoff-7 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.65 mV), VDD_AON 1.03% (6.47 mV), VSS 2.50% (15.74 mV) | signoff-7, clean-67c43ac-2 |
-| Power under the workload | recorded | 83.1 mW at TT over the overlap window (sign-off) | signoff-7 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-7 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-7 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-d99dea4) | signoff-7 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-7 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 987 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-7, clean-67c43ac-2 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-67c43ac-2 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes | clean-67c43ac-2, signoff-7 |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-7 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +21.3 ps (`tap_tready` to `u_core/u_output/tap_tdata[81]`); output budgets +33.2 ps (`u_aon/dom_clamp_n` to `tap_tdata[120]`) | signoff-8 |
+| Hold at every corner | slack >= 0 | +9.4 ps at FF (`u_core/g_ingress[2].u_ingress/request_data[122]`), +19.2 ps at TT, +29.5 ps at SS; output hold +36.3 ps at FF | signoff-8 |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 315.5 ps at SS against 320 ps); capacitance passes | signoff-8 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | missed: 30 of 12,429 pins over at TT (worst 107.8 ps); 48 of 517 port registers over at SS (worst 74.1 ps against 44.4 ps), 16 at TT, 13 at FF | signoff-8 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-8 |
+| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-8 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,810 as sign-off rounds it) | signoff-8 |
+| SLVT share | at most 25% of cells | 20.8% after the routed ECO | clean-67c43ac-3 |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,351 um2 | signoff-8 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.65 mV), VDD_AON 1.03%, VSS 2.50% | signoff-8, clean-67c43ac-3 |
+| Power under the workload | recorded | 83.1 mW at TT over the overlap window (sign-off) | signoff-8 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-8 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-8 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-d99dea4) | signoff-8 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-8 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 987 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-8, clean-67c43ac-3 |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-67c43ac-3 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes | clean-67c43ac-3, signoff-8 |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-8 |
 
 ## What is closed and what is open
 
-The current layout is that of build clean-67c43ac, which HEAD's flow
-rebuilds; release 1.0 (tag v1.0, commit 9a7f899) is the earlier layout,
-route-5's, whose record stays in `runs/release-1.0.rst`. The RTL is frozen
-at commit b75b432, with four later changes whose reasons come from sign-off
-reports (see the plan, RTL freeze).
+The current layout is that of build clean-67c43ac after commit 152cd76's
+routed ECO (signoff-8). HEAD's flow (commit 5ab757a) changes the clock
+tree stages and so builds another layout from the tree on, which has not
+been signed off yet. Release 1.0 (tag v1.0, commit 9a7f899) is the earlier
+layout, route-5's, whose record stays in `runs/release-1.0.rst`. The RTL
+is frozen at commit b75b432, with four later changes whose reasons come
+from sign-off reports (see the plan, RTL freeze).
 
 Closed:
 - Specification, interface, design review table, reference model and the
@@ -64,13 +68,31 @@ Closed:
   eleven runs, mutants and line, branch and toggle coverage above their bars.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, clock trees, routing without overflow, a
-  routed ECO that repairs slew, constant nets, setup (flavour swaps and
-  sizing) and hold on the extracted wires, fill and the final views.
+  routed ECO that repairs slew (long wires included), constant nets, setup
+  (flavour swaps and sizing) and hold on the extracted wires, fill and the
+  final views.
+- Output budgets, signal slew and hold margin on clean-67c43ac's layout
+  (signoff-8): output budgets +33.2 ps where signoff-7 read -14.5 ps; no
+  pin over the slew limit where signoff-7 had 20; hold +9.4 ps at FF where
+  it was +1.2 ps. The causes: the flow's routed sessions read the SDC before
+  the extracted wires, so its port budgets referred to a register 16.0 ps
+  away from the clock mean (run ref-order); and `repair_design` judges a
+  net by its driver, so long wires to far loads went unrepaired. Commit
+  152cd76 reads the SDC after the wires there and buffers such wires.
+  `make compare-timing` on signoff-8: the ten worst setup and hold
+  endpoints are the same in the flow and in sign-off, setup 0.5 ps apart
+  and hold equal.
+- The routed ECO restarts in a new session when its router stops on
+  DRT-1231 (a pin without access points), with that pin's net destroyed
+  from the start (152cd76). In clean-67c43ac-3 the first session stopped
+  at the same pin as before, the second routed the ECO's nets alone (1,698
+  markers after the first pass, 0 after the fifth, 18.5 minutes), where the
+  earlier retry in the same session had rerouted the whole design.
 - Synthesis gives one netlist from any checkout folder and home (commit
-  8ade94a). Before it, the netlist followed the length of the checkout's
-  folder name and HOME (six netlists from one RTL, run synth-env), so the
-  release build and CI each had their own. Three checkouts and the CI
-  rehearsal ci-8ade94a now give build clean-67c43ac's netlist.
+  8ade94a); the third `make signoff` of clean-67c43ac, in a later session,
+  gave the same netlist again. Before it, the netlist followed the length
+  of the checkout's folder name and HOME (six netlists from one RTL, run
+  synth-env).
 - The grid check runs where the grid is made and where cells are
   legalised; seven stages without it write the same databases, 2 to 4
   minutes faster each (run checks-verify).
@@ -79,63 +101,65 @@ Closed:
   8ade94a beside a detailed route (ci-8ade94a), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
-- Hand-off views, their read-back and their 12 planted faults (release
-  1.0's; not built for clean-67c43ac, see Open), and IR maps of every rail
-  under the workload, redrawn from clean-67c43ac (`runs/ir_final_*.png`).
+- Hand-off views of clean-67c43ac's layout, their read-back (timing views
+  within 10 ps of the flat layout at each corner) and their 12 planted
+  faults, and IR maps of every rail under the workload
+  (`runs/ir_final_*.png`), from the third `make signoff`.
 
 Open:
-- `make signoff` from a clean checkout has still not run in one piece.
-  Build clean-67c43ac stopped in the routed ECO's detailed route on
-  DRT-1231 (a pin left without access points next to the ECO's cells) and
-  went on after commits 558ba5a and 6d3900d (record in
-  `runs/clean-67c43ac.rst`). The stages before the routed ECO were rerun
-  at 558ba5a and wrote the same databases.
-- The routed ECO's answer to DRT-1231 reroutes the named pin's net and
-  routes again in the same session. In clean-67c43ac the second attempt
-  then routed as if from scratch (31,804 markers after its first pass,
-  against 1,258 in route-5's ECO), which costs the time of a whole
-  detailed route. Restarting the stage with those nets destroyed from the
-  start, as the tool notes advise, is not written.
-- Whether the fixed synthesis gives the same netlist in a later session or
-  on another machine is not known: it was tested in one session.
-- Run time: at HEAD the flow's stages add up to 3.3 hours (11,811 s in
-  clean-67c43ac, 1.1 hours of them in the routed ECO with its whole-design
-  reroute; about 2.8 hours without it), and the sign-off groups took
-  70 minutes after the GDS (signoff-7 and the own groups; the hand-off
-  views were not built). The sign-off groups share one `make -j 3`,
-  whose job slots count recipes, not groups: the netlist checks' many
-  compiles and simulations held the slots while the IR analysis, and the
-  hand-off after it, waited. Each group in a make of its own is not yet
-  written.
-- Sign-off of clean-67c43ac (signoff-7) fails on output budgets (-14.5
-  ps, 77 tap outputs from the clamp enable), on signal slew (20 pins at SS)
-  and on the clock bars (clock pin slew at TT, port register skew at every
-  corner). Route-5, whose routed ECO rerouted only its own nets, passed all
-  three. The next step is a routed ECO that restarts in a fresh session
-  with the nets of the pins that DRT-1231 names destroyed from the start;
-  it is not written. The failing output path starts at the clamp enable
-  `u_aon/dom_clamp_n` on `aclk`; the flow's own timing read +3.5 ps at
-  that output, so the flow does not time that path as sign-off does, and
-  why was not found. Hold at FF has 1.2 ps of margin on `tone_tdata[9]`.
-  The four misses stand in `signoff/pending`, a row each with its figure;
-  those rows were written after signoff-7 and have not been read by a whole
-  sign-off run yet.
-- `make compare-timing` did not follow signoff-7 (make stops after a failed
-  sign-off); it was started by hand afterwards, and its table is not in the
-  record. Nor were the hand-off views built or read back for clean-67c43ac.
-- The tree pin at 130 ps of slew at TT that the project's clock report
-  flagged on route-5 was not looked for on clean-67c43ac, since the clock
-  report was not run on it.
+- Clock bars on clean-67c43ac's layout (signoff-8): 30 register clock pins
+  over 60 ps at TT (worst 107.8 ps) and 48, 16 and 13 of 517 `clk` port
+  registers beyond 44.4 ps of the mean at SS, TT and FF (worst 74.1 ps at
+  `u_core/shift_q[9]`). Both were already on the detailed route's layout
+  (run clock-report-5_2), so they come from the tree stages, not from the
+  routed ECO as signoff/pending said before. The tree builder left leaf
+  nets of 90 to 200 um under BUFx24 drivers, and it put the clock gates on
+  a tree of their own, padding the two ahead of the tone input's shift
+  registers with delay buffers. Commit 5ab757a adds repeaters to such leaf
+  nets and moves the clock gates of late port registers up their tree. On
+  this build's placed database that left no register clock pin over 60 ps
+  and no port register outside the window at any corner at the tree
+  repair, and a global route without overflow at +2.2 ps (run tree-split,
+  estimated wires); it has not been routed in detail or signed off. The
+  two rows stay in `signoff/pending` with signoff-8's figures.
+- `make signoff` from a clean checkout has still not run in one piece, so
+  the issue's bar (SIGNOFF PASS from one clean `make signoff`) is not met.
+  At HEAD the flow's stages add up to about 3.1 hours (11,074 s, from
+  clean-67c43ac's stage times with 152cd76's routed ECO and one DRT-1231
+  restart), and the sign-off groups took 70 to 86 minutes after the GDS,
+  so a clean run would take about 4.5 hours. The sign-off groups share
+  one `make -j 3`, whose job slots count recipes, not groups; each group
+  in a make of its own is not written.
+- The flow's final timing report, in its own mode, reads hold -60.3 ps on
+  three paths from the `test_mode` port into the controller's `aclk`
+  registers; every sign-off mode holds `test_mode` constant, so none of
+  them times these paths, and the routed ECO (func mode) does not repair
+  them. The report is not yet in func mode.
+- The routed ECO put two delay cells at `u_core/sample_q[9]`: after the
+  first, its second round read -12.1 ps there (0.7 ps before); why was not
+  found.
+- Whether synthesis gives the same netlist on another machine is not
+  known.
 - The routed ECO frees SLVT masters for its setup sizing step (the SLVT
   share is checked after it) and replaces the tie buffers of synthesis
   (1,040 tie cells); placement repair is where the latter belong, but moving
-  them there reruns every stage from placement.
+  them there reruns every stage from placement. The sizing step restates
+  the platform's barred-cell patterns that `bar_cells` holds.
+- `routed.tcl` repeats the late stages' opening but for the SDC; merging it
+  into `late.tcl` changes the inputs of every stage from the tree on, and
+  waits for the next change there.
+- The project's clock report flags a tree pin at 103.7 ps at TT on the
+  clock port's wire buffer (`u_domain_clock_gate/wire1717/A`, estimated
+  wires, run tree-split); sign-off's limit binds register clock pins only.
+  It reads the SDC before the wires, which does not change what it
+  measures.
 - The integration guide's figures (IR, clock report, scan chains, budgets)
   are route-5's, not yet redone for clean-67c43ac's layout.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
-  the block's outputs is optimistic there.
+  the block's outputs is optimistic there (up to 190.8 ps at SS on
+  clean-67c43ac, as the read-back lists).
 
 ## Documents
 
@@ -163,7 +187,8 @@ placement and scan stitching (`3_2_scan`), where each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 an unconnected supply pin or a grid shape joined to nothing
 (`check-flow-faults` plants each of these once, with an escaped name for the
-routed ECO's check). On that database it then runs the floorplan and scan
+routed ECO's check and an SDC read before a routed session's extracted
+wires). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
 commit a284fa1 took 18.6 minutes from a clean clone with an empty home
