@@ -543,3 +543,53 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit 67c43ac <clean-67c43ac.rst>`_
+   * - ci-698f630
+     - 698f630
+     - CI from a clean clone with an empty home, 13.7 minutes beside the first stages of clean-698f630, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - clean-698f630
+     - 698f630 (47f87ab from the sign-off on)
+     - one clean ``make signoff`` from an empty build folder, 192.8 minutes, exit 0: flow to the GDS in 119.3 minutes (global route without overflow, detailed route 0 markers, routed ECO with one DRT-1231 restart, 0 markers), sign-off, own groups and hand-off views
+     - +11.3 (flow, final database)
+     - 0
+     - +1.0 ps (flow mode)
+     - 0 (global route)
+     - 0
+     - 16,350
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - clock-report-5_2b
+     - 698f630 (clean-698f630's detailed route database and SPEF)
+     - project's clock report at SS, TT and FF before any ECO: 0 of 517 port registers outside 44.4 ps (worst +24.1 ps at SS), worst tree pin 53.5 ps at TT; so the pending clock rows went (47f87ab)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - signoff-9
+     - 47f87ab (clean-698f630's final database)
+     - ``signoff run --record`` of that ``make signoff``: SIGNOFF PASS, 28 passed, nothing pending; compare-timing: top ten setup and hold endpoints the same, within 0.1 ps
+     - +11.4 (registers; output budgets +38.9)
+     - 0
+     - +10.7 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,350
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - clock-report-698f630
+     - 47f87ab (clean-698f630's final database and SPEF)
+     - ``make clock-report``, every mode at every corner: no ``clk`` port register outside the window (worst +23.4 ps at SS), worst tree pin 55.0 ps at TT, ``aclk`` skew 4.5 to 4.7 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_

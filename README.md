@@ -10,56 +10,49 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-67c43ac (run clean-67c43ac-3): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-698f630 (run clean-698f630): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Targets and results
 
-The figures below are those of build clean-67c43ac's layout after the
-routed ECO of commit 152cd76 (record `runs/clean-67c43ac.rst`, third
-`make signoff`), and that layout is not signed off: its sign-off run
-signoff-8 (`signoff run --record`, every mode at every corner) gives
-SIGNOFF FAIL with 25 checks passed. Only the clock bars miss (clock pin
-slew at TT and `clk` port register skew, both under pending rows); slack
-and electrical pass on the layout and failed only because their pending
-rows were still listed, which commit 5ab757a removes. The project's own
-checks and the hand-off views with their read-back pass on it. HEAD's
-flow differs from that layout from the clock tree on (commit 5ab757a,
-aimed at the clock misses), and HEAD's layout has been built only as far
-as noted under Open. Release 1.0 (tag v1.0, commit 9a7f899) is signed off
-on route-5's layout: its `signoff run --release` (release-1.0) gave
-SIGNOFF PASS, and its figures are in `runs/release-1.0.rst`.
+The block is signed off: one `make signoff` from a clean clone with an
+empty build folder (build clean-698f630, commit 698f630, with
+`signoff/pending` deleted by commit 47f87ab before its sign-off started)
+ran from synthesis to the GDS, the whole sign-off and the project's own
+checks, and its `signoff run --record` (run signoff-9, every mode at every
+corner) gave SIGNOFF PASS with 28 checks passed and nothing pending. The
+figures below come from that one run (record `runs/clean-698f630.rst`);
+the flow's scripts have not changed since. Release 1.0 (tag v1.0, commit
+9a7f899) is the earlier layout, route-5's, signed off with the release bars
+(`runs/release-1.0.rst`).
 
-| Target | Requirement | Measured on clean-67c43ac (152cd76) | Run |
+| Target | Requirement | Measured on clean-698f630 | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +21.3 ps (`tap_tready` to `u_core/u_output/tap_tdata[81]`); output budgets +33.2 ps (`u_aon/dom_clamp_n` to `tap_tdata[120]`) | signoff-8 |
-| Hold at every corner | slack >= 0 | +9.4 ps at FF (`u_core/g_ingress[2].u_ingress/request_data[122]`), +19.2 ps at TT, +29.5 ps at SS; output hold +36.3 ps at FF | signoff-8 |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 315.5 ps at SS against 320 ps); capacitance passes | signoff-8 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | missed: 30 of 12,429 pins over at TT (worst 107.8 ps); 48 of 517 port registers over at SS (worst 74.1 ps against 44.4 ps), 16 at TT, 13 at FF | signoff-8 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-8 |
-| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-8 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,810 as sign-off rounds it) | signoff-8 |
-| SLVT share | at most 25% of cells | 20.8% after the routed ECO | clean-67c43ac-3 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,351 um2 | signoff-8 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.65 mV), VDD_AON 1.03%, VSS 2.50% | signoff-8, clean-67c43ac-3 |
-| Power under the workload | recorded | 83.1 mW at TT over the overlap window (sign-off) | signoff-8 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-8 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-8 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-d99dea4) | signoff-8 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-8 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 987 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-8, clean-67c43ac-3 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-67c43ac-3 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes | clean-67c43ac-3, signoff-8 |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-8 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +11.4 ps (`tap_tready` to `u_core/g_smoother[1].u_smoother/range_q[0]`); output budgets +38.9 ps (`u_aon/dom_clamp_n` to `tap_tdata[118]`) | signoff-9 |
+| Hold at every corner | slack >= 0 | +10.7 ps at FF (`u_core/u_crossbar/zero_b_q[1]` SI), +20.1 ps at TT, +32.9 ps at SS; output hold +37.4 ps at FF | signoff-9 |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 308.7 ps at SS against 320 ps); capacitance worst 13.3 fF against 23.04 fF | signoff-9 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,429 register clock pins over (worst 47.5 ps at TT); `clk` port registers within 23.4, 15.6 and 12.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-9 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-9 |
+| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-9 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807) | signoff-9 |
+| SLVT share | at most 25% of cells | 20.8% after the routed ECO | clean-698f630 |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,350 um2 | signoff-9 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.67 mV), VDD_AON 1.03%, VSS 2.50% | signoff-9, clean-698f630 |
+| Power under the workload | recorded | 83.3 mW at TT over the overlap window (sign-off) | signoff-9 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-9 |
+| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-9 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-9 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-9 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 988 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-9, clean-698f630 |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-698f630 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,441 nets open) | clean-698f630, signoff-9 |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-9 |
+| Clean `make signoff` | inside one working session | 3.2 hours in all (192.8 minutes): the flow 2.0 hours to the GDS, then the sign-off, own checks and hand-off views 74 minutes | clean-698f630 |
 
 ## What is closed and what is open
 
-The current layout is that of build clean-67c43ac after commit 152cd76's
-routed ECO (signoff-8). HEAD's flow (commit 5ab757a) changes the clock
-tree stages and so builds another layout from the tree on, which has not
-been signed off yet. Release 1.0 (tag v1.0, commit 9a7f899) is the earlier
-layout, route-5's, whose record stays in `runs/release-1.0.rst`. The RTL
-is frozen at commit b75b432, with four later changes whose reasons come
-from sign-off reports (see the plan, RTL freeze).
+The current layout is build clean-698f630's (signoff-9). The RTL is
+frozen at commit b75b432, with four later changes whose reasons come from
+sign-off reports (see the plan, RTL freeze).
 
 Closed:
 - Specification, interface, design review table, reference model and the
@@ -71,75 +64,54 @@ Closed:
   routed ECO that repairs slew (long wires included), constant nets, setup
   (flavour swaps and sizing) and hold on the extracted wires, fill and the
   final views.
-- Output budgets, signal slew and hold margin on clean-67c43ac's layout
-  (signoff-8): output budgets +33.2 ps where signoff-7 read -14.5 ps; no
-  pin over the slew limit where signoff-7 had 20; hold +9.4 ps at FF where
-  it was +1.2 ps. The causes: the flow's routed sessions read the SDC before
-  the extracted wires, so its port budgets referred to a register 16.0 ps
-  away from the clock mean (run ref-order); and `repair_design` judges a
-  net by its driver, so long wires to far loads went unrepaired. Commit
-  152cd76 reads the SDC after the wires there and buffers such wires.
-  `make compare-timing` on signoff-8: the ten worst setup and hold
-  endpoints are the same in the flow and in sign-off, setup 0.5 ps apart
-  and hold equal.
+- Sign-off: SIGNOFF PASS from one clean `make signoff` (signoff-9 in build
+  clean-698f630), with the project's own checks and the hand-off views and
+  their read-back passing in the same make.
+- Clock bars (signoff-8 missed both): the tree stages now put a repeater
+  on each leaf net that a clock buffer of the largest size cannot drive
+  within 60 ps, and move the clock gates of late `clk` port registers ahead
+  of their driving buffer (commit 5ab757a). signoff-9: no register clock
+  pin over 60 ps at TT (47.5 ps worst, against 107.8 ps), no port register
+  outside the window (23.4 ps worst at SS, against 74.1 ps). The detailed
+  route already showed both (run clock-report-5_2b).
+- Output budgets, signal slew and hold margin (closed in signoff-8, and
+  again in signoff-9): the flow's routed sessions read the SDC after the
+  extracted wires, and long wires to far loads are buffered (commit
+  152cd76). `make compare-timing` on signoff-9: the ten worst setup
+  endpoints at SS and hold endpoints at FF and SS are the same on both
+  sides, within 0.1 ps.
 - The routed ECO restarts in a new session when its router stops on
   DRT-1231 (a pin without access points), with that pin's net destroyed
-  from the start (152cd76). In clean-67c43ac-3 the first session stopped
-  at the same pin as before, the second routed the ECO's nets alone (1,698
-  markers after the first pass, 0 after the fifth, 18.5 minutes), where the
-  earlier retry in the same session had rerouted the whole design.
+  from the start; in clean-698f630 the first session stopped at the same
+  pin as in both earlier builds and the second routed clean.
 - Synthesis gives one netlist from any checkout folder and home (commit
-  8ade94a); the third `make signoff` of clean-67c43ac, in a later session,
-  gave the same netlist again. Before it, the netlist followed the length
-  of the checkout's folder name and HOME (six netlists from one RTL, run
-  synth-env).
-- The grid check runs where the grid is made and where cells are
-  legalised; seven stages without it write the same databases, 2 to 4
-  minutes faster each (run checks-verify).
-- CI from a clean clone with an empty home took 18.6 minutes at commit
-  a284fa1 (run ci-a284fa1, alone on the machine) and 19.98 minutes at
-  8ade94a beside a detailed route (ci-8ade94a), against the aim of 20.
+  8ade94a); clean-698f630's synthesis, on a machine whose build cache was
+  empty, gave 114,734 cells, signoff-8's count.
+- CI from a clean clone with an empty home: 13.7 minutes at commit 698f630
+  (run ci-698f630, beside the clean build's first stages), against the aim
+  of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
-- Hand-off views of clean-67c43ac's layout, their read-back (timing views
-  within 10 ps of the flat layout at each corner) and their 12 planted
-  faults, and IR maps of every rail under the workload
-  (`runs/ir_final_*.png`), from the third `make signoff`.
+- Hand-off views of clean-698f630's layout, their read-back and their 12
+  planted faults, and IR maps of every rail under the workload
+  (`runs/ir_final_*.png`), from the same make.
 
 Open:
-- Clock bars on clean-67c43ac's layout (signoff-8): 30 register clock pins
-  over 60 ps at TT (worst 107.8 ps) and 48, 16 and 13 of 517 `clk` port
-  registers beyond 44.4 ps of the mean at SS, TT and FF (worst 74.1 ps at
-  `u_core/shift_q[9]`). Both were already on the detailed route's layout
-  (run clock-report-5_2), so they come from the tree stages, not from the
-  routed ECO as signoff/pending said before. The tree builder left leaf
-  nets of 90 to 200 um under BUFx24 drivers, and it put the clock gates on
-  a tree of their own, padding the two ahead of the tone input's shift
-  registers with delay buffers. Commit 5ab757a adds repeaters to such leaf
-  nets and moves the clock gates of late port registers up their tree. On
-  this build's placed database that left no register clock pin over 60 ps
-  and no port register outside the window at any corner at the tree
-  repair, and a global route without overflow at +2.2 ps (run tree-split,
-  estimated wires); it has not been routed in detail or signed off. The
-  two rows stay in `signoff/pending` with signoff-8's figures.
-- `make signoff` from a clean checkout has still not run in one piece, so
-  the issue's bar (SIGNOFF PASS from one clean `make signoff`) is not met.
-  At HEAD the flow's stages add up to about 3.1 hours (11,074 s, from
-  clean-67c43ac's stage times with 152cd76's routed ECO and one DRT-1231
-  restart), and the sign-off groups took 70 to 86 minutes after the GDS,
-  so a clean run would take about 4.5 hours. The sign-off groups share
-  one `make -j 3`, whose job slots count recipes, not groups; each group
-  in a make of its own is not written.
-- The flow's final timing report, in its own mode, reads hold -60.3 ps on
-  three paths from the `test_mode` port into the controller's `aclk`
-  registers; every sign-off mode holds `test_mode` constant, so none of
-  them times these paths, and the routed ECO (func mode) does not repair
-  them. The report is not yet in func mode.
-- The routed ECO put two delay cells at `u_core/sample_q[9]`: after the
-  first, its second round read -12.1 ps there (0.7 ps before); why was not
-  found.
-- Whether synthesis gives the same netlist on another machine is not
-  known.
+- The release bars (`signoff run --release`) have not been run on
+  clean-698f630's layout; release 1.0 is route-5's.
+- The flow's final timing report times the flow's own mode, in which the
+  `test_mode` port into the controller's `aclk` registers is free; its
+  worst hold is there (+1.0 ps in clean-698f630, -60.3 ps in
+  clean-67c43ac). Every sign-off mode holds `test_mode` constant, so none
+  times these paths. The report is not yet in func mode.
+- In clean-67c43ac the routed ECO put two delay cells at
+  `u_core/sample_q[9]`, its second round reading -12.1 ps after the first
+  (0.7 ps before); why was not found. clean-698f630 needed no delay cell.
+- The sign-off groups share one `make -j 3`, whose job slots count
+  recipes, not groups; each group in a make of its own is not written.
+- Whether synthesis gives the same netlist on another machine is known
+  only by its cell count (114,734 again, on this session's machine); the
+  netlist's checksum of earlier builds was not kept.
 - The routed ECO frees SLVT masters for its setup sizing step (the SLVT
   share is checked after it) and replaces the tie buffers of synthesis
   (1,040 tie cells); placement repair is where the latter belong, but moving
@@ -148,18 +120,14 @@ Open:
 - `routed.tcl` repeats the late stages' opening but for the SDC; merging it
   into `late.tcl` changes the inputs of every stage from the tree on, and
   waits for the next change there.
-- The project's clock report flags a tree pin at 103.7 ps at TT on the
-  clock port's wire buffer (`u_domain_clock_gate/wire1717/A`, estimated
-  wires, run tree-split); sign-off's limit binds register clock pins only.
-  It reads the SDC before the wires, which does not change what it
-  measures.
-- The integration guide's figures (IR, clock report, scan chains, budgets)
-  are route-5's, not yet redone for clean-67c43ac's layout.
+- The integration guide's figures from a final layout (IR, clock report,
+  scan chains, port budgets, the views' read-back) are route-5's, not yet
+  redone for clean-698f630's layout.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
-  the block's outputs is optimistic there (up to 190.8 ps at SS on
-  clean-67c43ac, as the read-back lists).
+  the block's outputs is optimistic there (up to 165.0 ps at SS on
+  clean-698f630, as the read-back lists).
 
 ## Documents
 
@@ -191,8 +159,8 @@ routed ECO's check and an SDC read before a routed session's extracted
 wires). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
-commit a284fa1 took 18.6 minutes from a clean clone with an empty home
-(run ci-a284fa1), against an aim of 20.
+commit 698f630 took 13.7 minutes from a clean clone with an empty home
+(run ci-698f630), against an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
@@ -218,7 +186,9 @@ stages run on 8 threads and the detailed routes on 14 (`FLOW_THREADS`,
 the database before it changes. Synthesis runs on a copy of `rtl/` and
 `flow/` under `/tmp/umbrine_rce_synth_*` (removed afterwards) with an empty
 HOME, since its netlist otherwise follows the checkout's path length and
-HOME.
+HOME. With `JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14` on this 15-core
+machine, `make signoff` from an empty build took 192.8 minutes (run
+clean-698f630), of which the detailed route and the routed ECO took 68.
 
 ## Hand-off views
 
@@ -247,7 +217,7 @@ GDS are empty, and it has one set of extraction rules, so one SPEF serves
 every corner. The timing views carry no driving cell, derate, port delay or
 output load. Each has one clock-to-output table, from the longest path, so
 hold on paths from the block's outputs is optimistic in the views (by up to
-173.1 ps at SS on route-5) and must be timed flat with the netlist and SPEF.
+165.0 ps at SS on clean-698f630) and must be timed flat with the netlist and SPEF.
 
 ## Tools
 
