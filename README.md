@@ -94,7 +94,9 @@ Closed:
   layout.
 - Hand-off views of clean-698f630's layout, their read-back and their 12
   planted faults, and IR maps of every rail under the workload
-  (`runs/ir_final_*.png`), from the same make.
+  (`runs/ir_final_*.png`), from the same make. The integration guide's
+  figures from a final layout (IR, clock report, scan chains, port
+  slack, the views' read-back) are clean-698f630's.
 
 Open:
 - The release bars (`signoff run --release`) have not been run on
@@ -120,9 +122,6 @@ Open:
 - `routed.tcl` repeats the late stages' opening but for the SDC; merging it
   into `late.tcl` changes the inputs of every stage from the tree on, and
   waits for the next change there.
-- The integration guide's figures from a final layout (IR, clock report,
-  scan chains, port budgets, the views' read-back) are route-5's, not yet
-  redone for clean-698f630's layout.
 - Five mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
