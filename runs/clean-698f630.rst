@@ -261,3 +261,15 @@ flow fault case (each caught), the floorplan check's two failure cases,
 ``signoff run --early`` (SIGNOFF PARTIAL, the five early groups pass),
 toggle coverage 92.4% and ``signoff run --only
 lock,design,bench,coverage,mutants`` (all five pass).
+
+Found after the run
+-------------------
+
+A query of the final database (every buffer whose output net has no load)
+found 82 such buffers: 81 are the tree builder's ``clkload`` dummy loads,
+and one is ``u_core/delaybuf_18_clk`` (BUFx16f_ASAP7_75t_L), the delay
+buffer of the tree builder from whose output the tree repair moved clock
+gate ``u_core/_7540_``. It was that gate's only load, so it now hangs on the
+``clk`` tree with nothing to drive. Sign-off passed with it; it costs clock
+power and loads its driver's net. Removing it is a change to the tree
+repair, so it waits for the next change there.

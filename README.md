@@ -109,6 +109,13 @@ Open:
 - In clean-67c43ac the routed ECO put two delay cells at
   `u_core/sample_q[9]`, its second round reading -12.1 ps after the first
   (0.7 ps before); why was not found. clean-698f630 needed no delay cell.
+- The tree repair's clock gate move leaves a buffer without loads where
+  the moved gate was its only load: in clean-698f630,
+  `u_core/delaybuf_18_clk` (BUFx16f) still hangs on the `clk` tree with
+  no load (found by a database query after signoff-9; the tree builder's
+  81 `clkload` cells are its own dummy loads). It costs clock power and
+  loads its driver's net; removing it changes the tree stage and waits for
+  the next change there.
 - The sign-off groups share one `make -j 3`, whose job slots count
   recipes, not groups; each group in a make of its own is not written.
 - Whether synthesis gives the same netlist on another machine is known
