@@ -273,3 +273,17 @@ gate ``u_core/_7540_``. It was that gate's only load, so it now hangs on the
 ``clk`` tree with nothing to drive. Sign-off passed with it; it costs clock
 power and loads its driver's net. Removing it is a change to the tree
 repair, so it waits for the next change there.
+
+CI rehearsal of the landing (run ci-5bbe939)
+--------------------------------------------
+
+``.ci/run`` on a clean clone of commit 5bbe939 (the flow and tests of
+698f630; records and documents since) with ``env -i``, an empty HOME,
+``PATH`` and ``PYTHON_EXE``, from 07:44 to 08:04, beside the release
+sign-off run of this build: exit 0 after 1,218 s (20.3 minutes, against
+the aim of 20; ci-698f630 took 13.7 minutes beside lighter load). Every
+flow fault case, both floorplan failure cases and the UPF failure case
+were caught; ``signoff run --early`` and ``--only
+lock,design,bench,coverage,mutants`` passed their groups; toggle coverage
+92.4%. Commits after 5bbe939 change only the README and ``runs/``, which
+``make test`` does not read.

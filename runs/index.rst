@@ -593,3 +593,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - ci-5bbe939
+     - 5bbe939
+     - CI from a clean clone with an empty home, 20.3 minutes beside the release sign-off run of clean-698f630, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_

@@ -88,8 +88,9 @@ Closed:
   8ade94a); clean-698f630's synthesis, on a machine whose build cache was
   empty, gave 114,734 cells, signoff-8's count.
 - CI from a clean clone with an empty home: 13.7 minutes at commit 698f630
-  (run ci-698f630, beside the clean build's first stages), against the aim
-  of 20.
+  (run ci-698f630, beside the clean build's first stages) and 20.3 minutes
+  at 5bbe939 (run ci-5bbe939, beside a whole sign-off run), against the
+  aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
 - Hand-off views of clean-698f630's layout, their read-back and their 12
