@@ -287,3 +287,18 @@ were caught; ``signoff run --early`` and ``--only
 lock,design,bench,coverage,mutants`` passed their groups; toggle coverage
 92.4%. Commits after 5bbe939 change only the README and ``runs/``, which
 ``make test`` does not read.
+
+Release bars (run release-698f630)
+----------------------------------
+
+After ``make signoff`` had ended, ``signoff run signoff/umbrine_rce.toml
+-j 10 --release --out build/signoff/release`` ran in the clone (47f87ab,
+with the ``runs/signoff.csv`` that signoff-9 had written there, the file
+committed from it) from 07:42 to 08:40 UTC, 57.5 minutes, alone with the
+CI rehearsal ci-5bbe939 for its first 20 minutes: **SIGNOFF PASS
+umbrine_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults.** The record check passed 18 of 18 (every recorded figure
+measured again within its tolerance); every other group gave signoff-9's
+worst items (setup +11.4 ps, hold +10.7 ps, clock pin slew 47.5 ps, port
+register skew 23.4 ps). No release was declared or tagged from it; release
+1.0 stays route-5's layout.

@@ -603,3 +603,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - release-698f630
+     - 47f87ab (clean-698f630's final database)
+     - ``signoff run --release`` after that ``make signoff``: SIGNOFF PASS, 29 passed, record 18 of 18; 57.5 minutes
+     - +11.4
+     - 0
+     - +10.7 ps (FF)
+     - 0
+     - drc and lvs pass
+     - 16,350
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_

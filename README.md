@@ -66,7 +66,9 @@ Closed:
   final views.
 - Sign-off: SIGNOFF PASS from one clean `make signoff` (signoff-9 in build
   clean-698f630), with the project's own checks and the hand-off views and
-  their read-back passing in the same make.
+  their read-back passing in the same make; the release bars
+  (`signoff run --release`, run release-698f630) pass on the same layout,
+  29 checks with the record's 18 figures.
 - Clock bars (signoff-8 missed both): the tree stages now put a repeater
   on each leaf net that a clock buffer of the largest size cannot drive
   within 60 ps, and move the clock gates of late `clk` port registers ahead
@@ -100,8 +102,9 @@ Closed:
   slack, the views' read-back) are clean-698f630's.
 
 Open:
-- The release bars (`signoff run --release`) have not been run on
-  clean-698f630's layout; release 1.0 is route-5's.
+- No release has been declared on clean-698f630's layout: its release
+  bars pass (run release-698f630), but release 1.0 (tag v1.0) is still
+  route-5's layout.
 - The flow's final timing report times the flow's own mode, in which the
   `test_mode` port into the controller's `aclk` registers is free; its
   worst hold is there (+1.0 ps in clean-698f630, -60.3 ps in
