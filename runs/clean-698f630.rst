@@ -27,8 +27,7 @@ Synthesis
 
 Synthesis gave 114,734 cells, the count of clean-67c43ac's netlist on
 which signoff-8 ran (the earlier netlist's checksum was not kept, so only
-the count is compared). The machine's cache of earlier builds was empty at
-the start of this session.
+the count is compared).
 
 Flow
 ----
@@ -242,8 +241,10 @@ Times
 ``make signoff`` ran 192.8 minutes (04:29:17 to 07:42:03 UTC, exit 0):
 the flow 119.3 minutes to the GDS, then sign-off, the own groups and the
 hand-off views side by side for 73.5 minutes; the sign-off run alone took
-3,380 s (56 minutes, its routing group last). The issue's aim of about
-five hours is met. clean-67c43ac's stages took 11,074 s on the machine of
+3,380 s (56 minutes, its routing group last), and ``make clock-report``
+(run clock-report-698f630, three sessions of two threads) ran beside them
+from 07:15 to 07:21. The aim of about five hours for a clean ``make
+signoff`` is met. clean-67c43ac's stages took 11,074 s on the machine of
 the earlier sessions; the same stages here took 7,131 s, with the tree
 repair at 708 s against 1,103 s and the detailed route at 2,135 s against
 3,642 s. The machine was not compared with the earlier one, so how much of

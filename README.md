@@ -89,6 +89,9 @@ Closed:
 - Synthesis gives one netlist from any checkout folder and home (commit
   8ade94a); clean-698f630's synthesis, on a machine whose build cache was
   empty, gave 114,734 cells, signoff-8's count.
+- The grid check runs where the grid is made and where cells are
+  legalised; seven stages without it write the same databases, 2 to 4
+  minutes faster each (run checks-verify).
 - CI from a clean clone with an empty home: 13.7 minutes at commit 698f630
   (run ci-698f630, beside the clean build's first stages) and 20.3 minutes
   at 5bbe939 (run ci-5bbe939, beside a whole sign-off run), against the
