@@ -303,3 +303,11 @@ measured again within its tolerance); every other group gave signoff-9's
 worst items (setup +11.4 ps, hold +10.7 ps, clock pin slew 47.5 ps, port
 register skew 23.4 ps). No release was declared or tagged from it; release
 1.0 stays route-5's layout.
+
+Last CI rehearsal (run ci-b49e51b)
+----------------------------------
+
+``.ci/run`` as above on a clean clone of commit b49e51b, alone on the
+machine, from 08:45 to 09:00 UTC: exit 0 after 901 s (15.0 minutes); the
+same groups and failure cases as ci-5bbe939 passed. Commits after it
+change only the README and ``runs/``.

@@ -613,3 +613,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - drc and lvs pass
      - 16,350
      - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - ci-b49e51b
+     - b49e51b
+     - CI from a clean clone with an empty home, alone on the machine, 15.0 minutes, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit 698f630 <clean-698f630.rst>`_

@@ -94,7 +94,8 @@ Closed:
   minutes faster each (run checks-verify).
 - CI from a clean clone with an empty home: 13.7 minutes at commit 698f630
   (run ci-698f630, beside the clean build's first stages) and 20.3 minutes
-  at 5bbe939 (run ci-5bbe939, beside a whole sign-off run), against the
+  at 5bbe939 (run ci-5bbe939, beside a whole sign-off run), and 15.0
+  minutes at b49e51b alone on the machine (run ci-b49e51b), against the
   aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
@@ -172,8 +173,8 @@ routed ECO's check and an SDC read before a routed session's extracted
 wires). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
-commit 698f630 took 13.7 minutes from a clean clone with an empty home
-(run ci-698f630), against an aim of 20.
+commit b49e51b took 15.0 minutes from a clean clone with an empty home,
+alone on the machine (run ci-b49e51b), against an aim of 20.
 
 `make signoff` builds the rest of the flow (placement repair, clock trees,
 routing, the routed ECO, fill, the final views and the GDS) and then runs
