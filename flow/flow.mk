@@ -56,6 +56,8 @@ $(DB)/1_synth.v: $(STAMPS)/1_synth
 	$(TIME) $(ORFS_SYNTH) do-yosys 2>&1 | tee $(LOGS)/1_synth.log
 	rm -rf $(SYNTH_ROOT)
 	cp $(SYNTH_NETLIST) $@
+	# Keep the netlist's checksum, which a clean build's record gives
+	cd $(DB) && sha256sum 1_synth.v | tee 1_synth.v.sha256
 
 synth: $(DB)/1_synth.v
 
@@ -100,9 +102,9 @@ $(eval $(call late_stage_rule,4_1_cts,$(DB)/3_4_detail_place.odb,$(FLOW_THREADS)
 $(eval $(call late_stage_rule,4_2_cts_repair,$(DB)/4_1_cts.odb,$(FLOW_THREADS)))
 $(eval $(call late_stage_rule,5_1_global_route,$(DB)/4_2_cts_repair.odb,$(FLOW_THREADS)))
 $(eval $(call late_stage_rule,5_2_detail_route,$(DB)/5_1_global_route.odb,$(ROUTE_THREADS),$(FLOW_SCRIPTS)/5_3_eco_names.tcl))
-$(eval $(call late_stage_rule,5_3_eco,$(DB)/5_2_detail_route.odb,$(ROUTE_THREADS),$(FLOW_SCRIPTS)/routed.tcl))
+$(eval $(call late_stage_rule,5_3_eco,$(DB)/5_2_detail_route.odb,$(ROUTE_THREADS)))
 $(eval $(call late_stage_rule,5_4_fill,$(DB)/5_3_eco.odb,$(FLOW_THREADS)))
-$(eval $(call late_stage_rule,6_final,$(DB)/5_4_fill.odb,$(FLOW_THREADS),$(FLOW_SCRIPTS)/routed.tcl))
+$(eval $(call late_stage_rule,6_final,$(DB)/5_4_fill.odb,$(FLOW_THREADS)))
 
 # Stream the final layout with the kit's cell layouts
 # The kit has no layout for fakeram_256x128, so its cell stays empty.
@@ -165,7 +167,7 @@ check-floorplan-fail: $(FLOORPLAN_DB)
 	  || { echo "check-floorplan-fail: the missing keep-out was not caught"; exit 1; }; fi
 
 # Each stage check must stop the flow on its planted fault
-FLOW_FAULTS = query endpoint macro supply grid escaped wires
+FLOW_FAULTS = query endpoint macro supply grid escaped wires clockload
 check-flow-faults: $(DB)/2_6_pins.odb
 	@mkdir -p $(LOGS)
 	@cd $(PROJECT_ROOT) && for fault in $(FLOW_FAULTS); do \

@@ -1,12 +1,14 @@
 # Flow and sign-off endpoints side by side
 
-source [file join [file dirname [info script]] .. flow scripts routed.tcl]
+source [file join [file dirname [info script]] .. flow scripts late.tcl]
 
 # Read the final database with the flow's views and its extracted wires
-# in sign-off's func mode, and the SDC after the wires (see routed.tcl)
+# in one sign-off mode (SIGNOFF_MODE), and the SDC after the wires
 set env(INPUT) $env(DATABASE)
-set env(SIGNOFF_MODE) func
-open_routed_db
+if {$env(SIGNOFF_MODE) ni {func shift off}} {
+  flow_fail "compare-timing: unknown mode $env(SIGNOFF_MODE)"
+}
+open_late_stage routed
 load_routed_wires $env(SPEF)
 read_routed_constraints
 
@@ -86,4 +88,4 @@ foreach side {max min min} check {setup hold hold} scene {slow fast slow} corner
   }
 }
 close $channel
-puts "compare-timing: wrote $output"
+puts "compare-timing: $env(SIGNOFF_MODE) mode, wrote $output"

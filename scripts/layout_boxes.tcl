@@ -16,8 +16,7 @@ foreach box [$region getBoundaries] {
 }
 
 # Write one box per instance, tagged by its kind
-# Clamps and the controller are always-on cells too, and are told apart by
-# their hierarchy. Buffers that repair put under a clamp's name are not clamps.
+# Spare cells, clamps and the controller are told apart by their names. Buffers that repair put under a clamp's name are not clamps.
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -26,6 +25,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
     continue
+  } elseif {[regexp {(^|/)spare_} $name]} {
+    set kind spare
   } elseif {[regexp {^u_clamp_\w+/.*u_and$} $name]} {
     set kind clamp
   } elseif {[string match "u_aon/*" $name]} {

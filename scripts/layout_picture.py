@@ -8,10 +8,11 @@ import klayout.lay as lay
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 
 # Colour, frame width in pixels and legend text of each kind, topmost first
-# Clamps, controller cells and pins get a wide frame because a single cell is
-# smaller than a pixel at this scale.
+# Spares, clamps, controller cells and pins get a wide frame because a single
+# cell is smaller than a pixel at this scale.
 styles = {
     "pin": ("#d50000", 3, "tap and pwr pins"),
+    "spare": ("#ffd600", 3, "spare cells"),
     "clamp": ("#00b8d4", 3, "clamps"),
     "controller": ("#7b1fa2", 2, "controller (u_aon)"),
     "region": ("#d81b60", 0, "always-on region"),
@@ -21,7 +22,7 @@ styles = {
     "frame": ("#616161", 1, None),
     "die": ("#000000", 0, None),
 }
-legend_order = ["macro", "cell", "aon", "controller", "clamp", "region", "pin"]
+legend_order = ["macro", "cell", "aon", "controller", "clamp", "spare", "region", "pin"]
 um = 1000
 text_size = 5 * um
 

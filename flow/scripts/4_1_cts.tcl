@@ -84,6 +84,16 @@ for {set pass 0} {$pass < 10} {incr pass} {
   }
 }
 
+# Keep the spare flip-flops as the tree left them
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)spare_.*_flop$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "flow: $spare_flops spare flip-flops made dont_touch"
+
 # Time the built tree
 set clock_tree_built 1
 read_constraints

@@ -141,6 +141,22 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     $clock_pin connect $upper
     incr moved
     puts "flow: clock gate $gate_name moved from the output of [$leaf getName] to its input"
+
+    # Remove the buffer when the gate was its last load
+    # In build clean-698f630 u_core/delaybuf_18_clk (BUFx16f) stayed on the
+    # clk tree without a load.
+    set leaf_net [output_net $leaf]
+    set loads [llength [$leaf_net getBTerms]]
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {!$loads} {
+      puts "flow: [$leaf getName] drives nothing now and is removed"
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $leaf_net
+    }
   }
   incr gate_moves $moved
   puts [format "flow: pass %d, %d port registers more than %.1f ps after the clk mean at the slow corner, behind %d clock gates, %d moved up" \
@@ -182,6 +198,7 @@ report_vt_share
 check_macros
 check_supplies cells
 check_domains
+check_clock_loads
 check_constraints
 report_clock_tree 4_2_cts_repair
 report_late_timing 4_2_cts_repair

@@ -2,7 +2,7 @@
 # 5_3_eco.tcl runs it after the measuring session, and again with the pins
 # of a DRT-1231 stop listed in ACCESS_PINS.
 
-source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] 5_3_eco_names.tcl]
 source [file join [file dirname [info script]] 5_3_eco_cells.tcl]
 
@@ -30,7 +30,7 @@ set swaps $env(SWAPS)
 
 # Swap the cells
 # The names are cleaned as in the measuring session, whose swap list uses them.
-open_routed_db
+open_late_stage routed
 clean_escaped_names
 set block [ord::get_db_block]
 set file [open $swaps]
@@ -71,9 +71,6 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
-# Replace the buffers behind tie cells
-replace_tie_buffers
-
 # Repair slew and capacitance on the extracted wires
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_wire_slews $signal_slew_limit $eco_slew_margin $wire_slew_length $wire_slew_split
@@ -89,7 +86,7 @@ repair_wire_slews $signal_slew_limit $eco_slew_margin $wire_slew_length $wire_sl
 # cells are placed and their nets rerouted below with the rest.
 set eco_sizing_target 8
 unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+bar_cells free
 repair_timing -setup -setup_margin $eco_sizing_target -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal -skip_vt_swap -skip_last_gasp
 bar_cells

@@ -1,8 +1,8 @@
 # Routed ECO on extracted wires
 
-source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] 5_3_eco_names.tcl]
-open_routed_db
+open_late_stage routed
 clean_escaped_names
 load_routed_wires $env(FLOW_BUILD)/reports/5_3_eco.spef extract
 read_routed_constraints

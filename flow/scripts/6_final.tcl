@@ -9,6 +9,7 @@ check_routed_nets
 check_macros
 check_supplies cells
 check_domains
+check_clock_loads
 check_constraints
 
 # Cover the ends of the router's stub wires
@@ -100,10 +101,16 @@ write_verilog -remove_cells [physical_masters] $db_dir/6_final.v
 write_sdc -no_timestamp $db_dir/6_final.sdc
 close_stage
 
-# Extract and time the final layout
-# In a session of its own, which reads the SDC after the extracted wires
-# (see routed.tcl).
-if {[catch {exec env INPUT=$env(OUTPUT) SPEF=$db_dir/6_final.spef openroad -threads [ord::thread_count] -exit -no_init \
-    [file join $script_dir 6_final_timing.tcl] >@ stdout 2>@ stderr} message]} {
-  flow_fail "the final timing session failed: $message"
+# Extract and time the final layout in each sign-off mode
+# Each mode is timed in a session of its own, which reads the SDC after the
+# extracted wires (see read_routed_constraints in late.tcl); the first
+# extracts them. The flow's own mode, with scan_en and test_mode free, is not
+# reported here. What it times beyond the three modes is scan shift at the
+# func clock, which the shift mode times at its own 100 MHz clock, and paths
+# from the test_mode port, which is held for the whole of a test.
+foreach mode {func shift off} extract {extract "" ""} {
+  if {[catch {exec env INPUT=$env(OUTPUT) SPEF=$db_dir/6_final.spef SIGNOFF_MODE=$mode EXTRACT=$extract \
+      openroad -threads [ord::thread_count] -exit -no_init [file join $script_dir 6_final_timing.tcl] >@ stdout 2>@ stderr} message]} {
+    flow_fail "the final timing session of $mode mode failed: $message"
+  }
 }

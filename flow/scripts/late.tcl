@@ -44,8 +44,10 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_iterations 64
 
-proc open_late_stage {{tree built}} {
+proc open_late_stage {{wires estimated}} {
   # Read the database with the slow and fast views
+  # On a routed database (wires routed) the SDC waits for the extracted
+  # wires, see read_routed_constraints.
   puts "flow: reading $::env(INPUT)"
   read_db $::env(INPUT)
   define_corners slow fast
@@ -57,12 +59,49 @@ proc open_late_stage {{tree built}} {
     read_liberty -corner fast $file
   }
   bar_cells
-  set ::clock_tree_built [expr {$tree eq "built"}]
-  read_constraints
+  set ::clock_tree_built 1
+  if {$wires eq "estimated"} {
+    read_constraints
+  } elseif {$wires ne "routed"} {
+    flow_fail "open_late_stage: unknown wires $wires"
+  }
   set_parasitics
   set_wire_rc -clock -layer $::clock_wire_layer
   # Keep the clock nets on M4 to M7, whose resistance the tree was built for
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::clock_layers
+}
+
+proc load_routed_wires {spef {extract ""}} {
+  # Load a SPEF at both corners, extracting it first with extract
+  if {$extract eq "extract"} {
+    extract_corners $spef
+  } elseif {$extract eq ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    flow_fail "load_routed_wires: unknown option $extract"
+  }
+  set ::routed_wires $spef
+}
+
+proc read_routed_constraints {} {
+  # Read the SDC once extracted wires are loaded at both corners
+  # The port budgets (at_mean_arrival of the sign-off installation) refer to
+  # the register whose clock arrival is nearest the clock's mean when the SDC
+  # is read. Read on estimated wires, the SDC chose a clk register of the
+  # final database of build clean-67c43ac whose extracted arrival was 16.0 ps
+  # after the extracted mean at the slow corner
+  # (u_core/g_smoother[1].u_smoother/read_word[12]), so the flow read +3.5 ps
+  # at tap_tdata[71] where sign-off, choosing on its own extraction, read
+  # -14.5 ps (run signoff-7; record ref-order).
+  if {![info exists ::routed_wires]} {
+    flow_fail "read_routed_constraints: no extracted wires are loaded"
+  }
+  read_constraints
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $name ,] 0]
+    puts "flow: port budgets of $clock refer to [string range $name [string length $clock,] end]"
+  }
 }
 
 proc free_hold_cells {} {
@@ -500,4 +539,69 @@ proc clock_driver {net} {
     }
   }
   return ""
+}
+
+proc check_clock_loads {} {
+  # Fail on a clock buffer, inverter or gate whose output drives nothing
+  # The tree builder's own dummy loads (clkload*) have no output net and
+  # stay. Any other cell of a clock tree without a load costs clock power and
+  # loads its driver's net for nothing.
+  puts "flow: checking clock tree loads"
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port {clk aclk} {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set seen {}
+  set faults {}
+  set dummies 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+      } elseif {![string match BUF* $master] && ![string match INV* $master]} {
+        continue
+      }
+      set output [output_net $inst]
+      if {$output eq "NULL"} {
+        if {[string match clkload* [lindex [split [$inst getName] /] end]]} {
+          incr dummies
+        } else {
+          lappend faults "[$inst getName] ($master) has no output net"
+        }
+        continue
+      }
+      set loads [llength [$output getBTerms]]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        lappend faults "[$inst getName] ($master) drives [$output getName], which has no load"
+        continue
+      }
+      lappend nets $output
+    }
+  }
+  puts "flow: [dict size $seen] clock nets, $dummies dummy loads of the tree builder"
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 9] {
+      puts "flow: $fault"
+    }
+    flow_fail "[llength $faults] clock tree cells drive no load"
+  }
 }

@@ -40,15 +40,20 @@ proc read_libraries {} {
   }
 }
 
-proc bar_cells {} {
+proc bar_cells {{slvt barred}} {
   # Bar the cells that the platform bars from synthesis
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
   # Bar SLVT from repair
   # Synthesis maps with all three flavours, repair sizes and swaps within LVT
   # and RVT, and placement turns SLVT cells with slack to spare into LVT, so
-  # the SLVT share can only fall after synthesis.
-  set_dont_use {*_ASAP7_75t_SL}
+  # the SLVT share can only fall after synthesis. Only the routed ECO's
+  # sizing step frees them (slvt free).
+  if {$slvt eq "barred"} {
+    set_dont_use {*_ASAP7_75t_SL}
+  } elseif {$slvt ne "free"} {
+    flow_fail "bar_cells: unknown choice $slvt"
+  }
 }
 
 proc open_stage {} {
@@ -77,6 +82,21 @@ proc read_constraints {} {
   strict_queries on
   read_sdc $::flow_dir/sdc/umbrine_rce.sdc
   strict_queries off
+}
+
+proc make_cell {master name location} {
+  # Create a placed cell of the given master, or fail
+  set block [ord::get_db_block]
+  if {[$block findInst $name] ne "NULL"} {
+    flow_fail "a cell named $name exists already"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    flow_fail "cannot create $name of $master"
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
 proc close_stage {} {

@@ -61,8 +61,16 @@ switch $fault {
   }
   wires {
     # Read the SDC of a routed session before its extracted wires
-    source flow/scripts/routed.tcl
+    source flow/scripts/late.tcl
     read_routed_constraints
+  }
+  clockload {
+    # Hang a buffer without loads on the clk net
+    source flow/scripts/late.tcl
+    set buffer [make_cell BUFx8_ASAP7_75t_L clock_fault [[lindex [$block getInsts] 0] getLocation]]
+    [$buffer findITerm A] connect [[$block findBTerm clk] getNet]
+    [$buffer findITerm Y] connect [odb::dbNet_create $block clock_fault_net]
+    check_clock_loads
   }
   default {
     puts "flow-fault: unknown fault $fault"
