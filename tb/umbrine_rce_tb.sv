@@ -33,6 +33,9 @@ module umbrine_rce_tb;
   // Bench limits
   // A stop request crosses from aclk and is registered in the core, so new beats may start for this many clk cycles
   localparam longint STOP_LATENCY = 10;
+  // The order rules fix the last data beat at this clk edge after the ABORT write's address and data are in:
+  // two edges until the write takes effect, one cycle in which a beat can still be offered, and its transfer
+  localparam longint ABORT_LAST_BEAT = 4;
   localparam longint LATENCY_GOAL = 11000;
   localparam int ESTIMATE_TIMEOUT = 60000;
   localparam int MAX_ERRORS = 40;
@@ -2141,11 +2144,13 @@ module umbrine_rce_tb;
     clk_wait(40);
     if (abort_beats != aborts + 1) begin
       error("no abort beat closed the packet");
-      latency = 4;
     end else begin
       latency = last_data_edge - stop_edge;
       note($sformatf("last data beat %0d cycles after the ABORT write, abort beat %0d cycles after it", latency,
                      abort_beat_edge - last_data_edge));
+      if (latency != ABORT_LAST_BEAT) begin
+        error($sformatf("last data beat %0d cycles after the ABORT write, expected %0d", latency, ABORT_LAST_BEAT));
+      end
     end
     expect_irq_status(3'b010, "ABORT in a packet");
     expect_reg(REG_STATUS, {status_before[31:16], 16'h0004}, 32'hFFFF_0007, "STATUS after ABORT in a packet");
@@ -2187,7 +2192,7 @@ module umbrine_rce_tb;
           while (stop_edge == 0) begin
             clk_wait(1);
           end
-          release_edge = stop_edge + latency + longint'(delay);
+          release_edge = stop_edge + ABORT_LAST_BEAT + longint'(delay);
           tap_release_edge = release_edge;
         end
       join
