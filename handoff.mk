@@ -35,13 +35,14 @@ HANDOFF_TIMING_TOLERANCE ?= 10
 HANDOFF_GDS_VIEW = $(HANDOFF_DIR)/gds/umbrine_rce.gds
 HANDOFF_LEF = $(HANDOFF_DIR)/lef/umbrine_rce.lef
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/umbrine_rce_$(corner).lib)
+HANDOFF_MIN_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/umbrine_rce_$(corner)_min.lib)
 HANDOFF_NETLIST = $(HANDOFF_DIR)/verilog/umbrine_rce.v
 HANDOFF_PHYSICAL = $(HANDOFF_DIR)/verilog/umbrine_rce_physical.v
 HANDOFF_SPEF_VIEW = $(HANDOFF_DIR)/spef/umbrine_rce_all_corners.spef
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/umbrine_rce_$(mode).sdc)
 HANDOFF_UPF_VIEW = $(HANDOFF_DIR)/upf/umbrine_rce.upf
 HANDOFF_IR_VIEWS = $(addprefix $(HANDOFF_DIR)/ir/,$(notdir $(HANDOFF_IR_MAPS)))
-HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) \
+HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_MIN_LIBS) $(HANDOFF_NETLIST) $(HANDOFF_PHYSICAL) \
   $(HANDOFF_SPEF_VIEW) $(HANDOFF_SDCS) $(HANDOFF_UPF_VIEW) $(HANDOFF_IR_VIEWS)
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-fail handoff-fail-cases handoff-clean
@@ -104,12 +105,16 @@ $(HANDOFF_WORK)/umbrine_rce_model.sdc: $(HANDOFF_DIR)/sdc/umbrine_rce_func.sdc
 	@grep -q "^create_clock " $@.tmp || { echo "handoff: FAIL $@ has no clock"; exit 1; }
 	mv $@.tmp $@
 
-# Write each corner's timing view in a session of its own
-$(HANDOFF_DIR)/lib/umbrine_rce_%.lib: $(HANDOFF_WORK)/umbrine_rce_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) scripts/handoff_views.tcl
-	@mkdir -p $(HANDOFF_LOGS) $(dir $@)
-	VIEW=model CORNER=$* DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) SDC=$< LIBERTY=$@ \
-	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/lib_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lib_$*.log; exit 1; }
-	@grep "^handoff:" $(HANDOFF_LOGS)/lib_$*.log
+# Write each corner's late and early timing views in a session of its own
+define handoff_lib
+$(HANDOFF_DIR)/lib/umbrine_rce_$(1).lib $(HANDOFF_DIR)/lib/umbrine_rce_$(1)_min.lib &: $(HANDOFF_WORK)/umbrine_rce_model.sdc $(HANDOFF_DB) $(HANDOFF_SPEF) scripts/handoff_views.tcl
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/lib
+	VIEW=model CORNER=$(1) DATABASE=$(HANDOFF_DB) SPEF=$(HANDOFF_SPEF) SDC=$$< \
+	  LIBERTY=$(HANDOFF_DIR)/lib/umbrine_rce_$(1).lib MIN_LIBERTY=$(HANDOFF_DIR)/lib/umbrine_rce_$(1)_min.lib \
+	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/lib_$(1).log; exit 1; }
+	@grep "^handoff:" $(HANDOFF_LOGS)/lib_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
 
 # Record the size and checksum of every view
 $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
@@ -156,13 +161,14 @@ $(HANDOFF_CHECK)/flat_%.txt: $(HANDOFF_NETLIST) $(HANDOFF_SPEF_VIEW) $(HANDOFF_D
 	  $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_CHECK)/flat_$*.log 2>&1 || { $(call handoff_report,$(HANDOFF_CHECK)/flat_$*.log); exit 1; }
 	mv $@.tmp $@
 
-# Abstract, timing views and their port timing against the flat layout
+# Abstract, late and early timing views and their port timing against the
+# flat layout
 HANDOFF_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(corner).txt)
 handoff_abstract_check = STEP=abstract REFERENCE=$(HANDOFF_CHECK)/reference.tcl SDC=$(HANDOFF_DIR)/sdc/umbrine_rce_func.sdc \
   FLAT=$(HANDOFF_CHECK) TOLERANCE=$(HANDOFF_TIMING_TOLERANCE) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl
 
-$(HANDOFF_CHECK)/abstract.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_FLAT) $(HANDOFF_CHECK)/reference.tcl
-	LEF=$(HANDOFF_LEF) LIBERTIES="$(HANDOFF_LIBS)" WORK=$(HANDOFF_CHECK) \
+$(HANDOFF_CHECK)/abstract.log: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_MIN_LIBS) $(HANDOFF_FLAT) $(HANDOFF_CHECK)/reference.tcl
+	LEF=$(HANDOFF_LEF) LIBERTIES="$(HANDOFF_LIBS)" MIN_LIBERTIES="$(HANDOFF_MIN_LIBS)" WORK=$(HANDOFF_CHECK) \
 	  $(handoff_abstract_check) > $@.tmp 2>&1 || { $(call handoff_report,$@.tmp); exit 1; }
 	mv $@.tmp $@
 
@@ -201,13 +207,17 @@ $(eval $(call handoff_case,sdc_source_line,umbrine_rce_func.sdc,$(HANDOFF_DIR)/s
 $(eval $(call handoff_case,sdc_unmatched_port,umbrine_rce_func.sdc,$(HANDOFF_DIR)/sdc/umbrine_rce_func.sdc,\
   KIND=logic NETLIST=$(HANDOFF_NETLIST) SDCS=$(call handoff_case_dir,sdc_unmatched_port,umbrine_rce_func.sdc) $(handoff_netlist_check),sdc))
 $(foreach case,lef_pin_removed lef_power_layer lef_pin_moved,$(eval $(call handoff_case,$(case),umbrine_rce.lef,$(HANDOFF_LEF),\
-  LEF=$(call handoff_case_dir,$(case),umbrine_rce.lef) LIBERTIES="$(HANDOFF_LIBS)" WORK=$(HANDOFF_CASES)/$(case) $(handoff_abstract_check),lef)))
+  LEF=$(call handoff_case_dir,$(case),umbrine_rce.lef) LIBERTIES="$(HANDOFF_LIBS)" MIN_LIBERTIES="$(HANDOFF_MIN_LIBS)" WORK=$(HANDOFF_CASES)/$(case) $(handoff_abstract_check),lef)))
 $(eval $(call handoff_case,liberty_pin_removed,umbrine_rce_tt.lib,$(HANDOFF_DIR)/lib/umbrine_rce_tt.lib,\
   LEF=$(HANDOFF_LEF) LIBERTIES="$(HANDOFF_DIR)/lib/umbrine_rce_ss.lib $(call handoff_case_dir,liberty_pin_removed,umbrine_rce_tt.lib) $(HANDOFF_DIR)/lib/umbrine_rce_ff.lib" \
-  WORK=$(HANDOFF_CASES)/liberty_pin_removed $(handoff_abstract_check),liberty))
+  MIN_LIBERTIES="$(HANDOFF_MIN_LIBS)" WORK=$(HANDOFF_CASES)/liberty_pin_removed $(handoff_abstract_check),liberty))
 $(eval $(call handoff_case,liberty_arc_scaled,umbrine_rce_ss.lib,$(HANDOFF_DIR)/lib/umbrine_rce_ss.lib,\
   LEF=$(HANDOFF_LEF) LIBERTIES="$(call handoff_case_dir,liberty_arc_scaled,umbrine_rce_ss.lib) $(HANDOFF_DIR)/lib/umbrine_rce_tt.lib $(HANDOFF_DIR)/lib/umbrine_rce_ff.lib" \
-  WORK=$(HANDOFF_CASES)/liberty_arc_scaled $(handoff_abstract_check),timing: ss))
+  MIN_LIBERTIES="$(HANDOFF_MIN_LIBS)" WORK=$(HANDOFF_CASES)/liberty_arc_scaled $(handoff_abstract_check),timing: ss))
+$(eval $(call handoff_case,liberty_hold_scaled,umbrine_rce_ss_min.lib,$(HANDOFF_DIR)/lib/umbrine_rce_ss_min.lib,\
+  LEF=$(HANDOFF_LEF) LIBERTIES="$(HANDOFF_LIBS)" \
+  MIN_LIBERTIES="$(call handoff_case_dir,liberty_hold_scaled,umbrine_rce_ss_min.lib) $(HANDOFF_DIR)/lib/umbrine_rce_tt_min.lib $(HANDOFF_DIR)/lib/umbrine_rce_ff_min.lib" \
+  WORK=$(HANDOFF_CASES)/liberty_hold_scaled $(handoff_abstract_check),hold: ss))
 $(eval $(call handoff_case,spef_missing_net,umbrine_rce_all_corners.spef,$(HANDOFF_SPEF_VIEW),\
   STEP=flat CORNER=tt NETLIST=$(HANDOFF_NETLIST) SPEF=$(call handoff_case_dir,spef_missing_net,umbrine_rce_all_corners.spef) \
   SDC=$(HANDOFF_DIR)/sdc/umbrine_rce_func.sdc SLACKS=$(HANDOFF_CASES)/spef_missing_net/flat_tt.txt $(HANDOFF_OPENROAD) scripts/check_handoff.tcl,spef))
@@ -215,10 +225,10 @@ $(foreach case,gds_wrong_top gds_wrong_size,$(eval $(call handoff_case,$(case),u
   $(HANDOFF_PYTHON) scripts/check_handoff_gds.py --gds $(call handoff_case_dir,$(case),umbrine_rce.gds) --reference $(HANDOFF_CHECK)/reference.tcl,gds)))
 
 HANDOFF_FAULTS = netlist_missing_instance physical_missing_instance sdc_source_line sdc_unmatched_port lef_pin_removed lef_power_layer \
-  lef_pin_moved liberty_pin_removed liberty_arc_scaled spef_missing_net gds_wrong_top gds_wrong_size
+  lef_pin_moved liberty_pin_removed liberty_arc_scaled liberty_hold_scaled spef_missing_net gds_wrong_top gds_wrong_size
 
 # The flat timing is taken from the good views, so build it first.
-$(foreach case,liberty_pin_removed liberty_arc_scaled lef_pin_removed lef_power_layer lef_pin_moved,handoff-fail-$(case)): $(HANDOFF_FLAT)
+$(foreach case,liberty_pin_removed liberty_arc_scaled liberty_hold_scaled lef_pin_removed lef_power_layer lef_pin_moved,handoff-fail-$(case)): $(HANDOFF_FLAT)
 
 .PHONY: $(foreach case,$(HANDOFF_FAULTS),handoff-fail-$(case))
 handoff-fail-cases: $(foreach case,$(HANDOFF_FAULTS),handoff-fail-$(case))

@@ -459,39 +459,43 @@ switch $step {
     }
 
     # Read the timing views
+    # Each corner has a late view, read for the longest paths, and an early
+    # view, read for the shortest.
     set corners {}
     foreach file $::env(LIBERTIES) {
       regexp {_(ss|tt|ff)\.lib$} $file -> corner
       lappend corners $corner
     }
     define_corners {*}$corners
-    foreach file $::env(LIBERTIES) corner $corners {
-      if {[catch {read_liberty -corner $corner $file} message]} {
-        fail liberty "[file tail $file] does not read: $message"
-        finish
-      }
-      set cell [get_lib_cells -quiet umbrine_rce_$corner/umbrine_rce]
-      if {![llength $cell]} {
-        fail liberty "[file tail $file] has no cell umbrine_rce in library umbrine_rce_$corner"
-        continue
-      }
-      set absent {}
-      set count 0
-      dict for {name port} $reference_ports {
-        lassign $port direction type
-        if {$type in {POWER GROUND}} {
+    foreach file $::env(LIBERTIES) early $::env(MIN_LIBERTIES) corner $corners {
+      foreach view [list $file $early] delay {max min} library [list umbrine_rce_$corner umbrine_rce_${corner}_min] {
+        if {[catch {read_liberty -corner $corner -$delay $view} message]} {
+          fail liberty "[file tail $view] does not read: $message"
+          finish
+        }
+        set cell [get_lib_cells -quiet $library/umbrine_rce]
+        if {![llength $cell]} {
+          fail liberty "[file tail $view] has no cell umbrine_rce in library $library"
           continue
         }
-        incr count
-        set pin [get_lib_pins -quiet "umbrine_rce_$corner/umbrine_rce/$name"]
-        if {![llength $pin] || [get_property $pin direction] ne [string tolower $direction]} {
-          lappend absent $name
+        set absent {}
+        set count 0
+        dict for {name port} $reference_ports {
+          lassign $port direction type
+          if {$type in {POWER GROUND}} {
+            continue
+          }
+          incr count
+          set pin [get_lib_pins -quiet "$library/umbrine_rce/$name"]
+          if {![llength $pin] || [get_property $pin direction] ne [string tolower $direction]} {
+            lappend absent $name
+          }
         }
-      }
-      if {[llength $absent]} {
-        fail liberty "[file tail $file] lacks [llength $absent] of the $count signal ports or gives them another direction: [lrange $absent 0 4]"
-      } else {
-        pass liberty "[file tail $file] has the $count signal ports"
+        if {[llength $absent]} {
+          fail liberty "[file tail $view] lacks [llength $absent] of the $count signal ports or gives them another direction: [lrange $absent 0 4]"
+        } else {
+          pass liberty "[file tail $view] has the $count signal ports"
+        }
       }
     }
     if {$failures} {
@@ -532,12 +536,11 @@ switch $step {
       fail liberty "an instance of umbrine_rce does not link against the abstract and the timing views: $message"
       finish
     }
-    pass liberty "an instance of umbrine_rce links against the abstract and [llength $corners] timing views"
+    pass liberty "an instance of umbrine_rce links against the abstract and [llength $corners] late and early timing views"
 
     # Compare the views' port timing with the flat layout's
-    # Input setup and hold and clock-to-output delay must match within the
-    # tolerance. The views carry one clock-to-output table each, from the
-    # longest path, so hold at the outputs is reported and not compared.
+    # Input setup and hold, clock-to-output delay and output hold must match
+    # within the tolerance. Hold at the outputs is the early view's.
     set tolerance $::env(TOLERANCE)
     comparison_constraints $::env(SDC)
     foreach corner $corners {
@@ -557,43 +560,44 @@ switch $step {
         fail timing "$corner: the view and the flat layout have different ports"
         continue
       }
-      set compared 0
-      set faults 0
-      set worst 0.0
-      set worst_key ""
-      set output_hold 0.0
+      # Checks are counted apart for output hold, which the early view gives
+      foreach check {timing hold} {
+        dict set compared $check 0
+        dict set faults $check 0
+        dict set worst $check 0.0
+        dict set worst_key $check ""
+      }
       dict for {key flat_slack} $flat {
         lassign $key name delay
         set model_slack [dict get $model $key]
+        set check [expr {$delay eq "min" && [get_property [get_ports $name] direction] eq "output" ? "hold" : "timing"}]
         if {$flat_slack eq "none" || $model_slack eq "none"} {
           if {$flat_slack ne $model_slack} {
-            fail timing "$corner: $name $delay has a path only in the [expr {$flat_slack eq "none" ? "view" : "flat layout"}]"
-            incr faults
+            fail $check "$corner: $name $delay has a path only in the [expr {$flat_slack eq "none" ? "view" : "flat layout"}]"
+            dict incr faults $check
           }
           continue
         }
         set difference [expr {$model_slack - $flat_slack}]
-        if {$delay eq "min" && [get_property [get_ports $name] direction] eq "output"} {
-          set output_hold [expr {max($output_hold, $difference)}]
-          continue
-        }
-        incr compared
-        if {abs($difference) > abs($worst)} {
-          set worst $difference
-          set worst_key $key
+        dict incr compared $check
+        if {abs($difference) > abs([dict get $worst $check])} {
+          dict set worst $check $difference
+          dict set worst_key $check $key
         }
         if {abs($difference) > $tolerance} {
-          if {$faults < 5} {
-            fail timing [format "%s: %s %s slack %.1f ps in the view, %.1f ps flat" $corner $name $delay $model_slack $flat_slack]
+          if {[dict get $faults $check] < 5} {
+            fail $check [format "%s: %s %s slack %.1f ps in the view, %.1f ps flat" $corner $name $delay $model_slack $flat_slack]
           }
-          incr faults
+          dict incr faults $check
         }
       }
-      if {$faults} {
-        fail timing "$corner: $faults of $compared port checks differ by more than $tolerance ps"
-      } else {
-        pass timing [format "%s: %d port checks within %.1f ps of the flat layout, worst %+.1f ps (%s); output hold up to %.1f ps optimistic" \
-          $corner $compared $tolerance $worst $worst_key $output_hold]
+      foreach check {timing hold} what {"port checks" "output hold checks"} {
+        if {[dict get $faults $check]} {
+          fail $check "$corner: [dict get $faults $check] of [dict get $compared $check] $what differ by more than $tolerance ps"
+        } else {
+          pass $check [format "%s: %d %s within %.1f ps of the flat layout, worst %+.1f ps (%s)" \
+            $corner [dict get $compared $check] $what $tolerance [dict get $worst $check] [dict get $worst_key $check]]
+        }
       }
     }
     finish

@@ -97,6 +97,16 @@ def liberty_pin_removed(source, target):
 
 def liberty_arc_scaled(source, target):
     # Make the clock-to-output delay of tap_tdata[0] 20% longer
+    scale_output_arcs(source, target)
+
+
+def liberty_hold_scaled(source, target):
+    # Make the early view's clock-to-output delay of tap_tdata[0] 20% longer
+    scale_output_arcs(source, target)
+
+
+def scale_output_arcs(source, target):
+    # Scale the delay tables of the arcs to tap_tdata[0] by 1.2
     text = read(source)
     start, end = braced_block(text, r'^\s*pin\("tap_tdata\[0\]"\)', "pin tap_tdata[0]")
     pin = text[start:end]
@@ -167,6 +177,7 @@ CASES = {
     "lef_pin_moved": lef_pin_moved,
     "liberty_pin_removed": liberty_pin_removed,
     "liberty_arc_scaled": liberty_arc_scaled,
+    "liberty_hold_scaled": liberty_hold_scaled,
     "spef_missing_net": spef_missing_net,
     "gds_wrong_top": gds_wrong_top,
     "gds_wrong_size": gds_wrong_size,
