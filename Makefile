@@ -55,26 +55,47 @@ test-rtl: model-test bench toggle-coverage toggle-coverage-fail
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
 # full sign-off and the own checks on the final layout, side by side
-# Sign-off writes its figures to runs/signoff.csv (--record).
+# Sign-off writes its figures to runs/signoff.csv (--record). Each group is a
+# make of its own with its own job slots, so that a group's recipes never
+# wait for another's: sign-off on JOBS threads, the own checks on OWN_JOBS
+# slots and the IR maps and hand-off views on one, with HANDOFF_JOBS sessions
+# inside the hand-off. Each group's log goes to build/signoff/logs.
 SIGNOFF_ARGS ?= --record
+OWN_JOBS ?= 2
+SIGNOFF_LOGS = build/signoff/logs
+GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
 signoff: final gds
-	$(MAKE) --no-print-directory -j 3 --output-sync=line signoff-run signoff-own signoff-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(GROUP_TIME) $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/run.log 2>&1 & run=$$!; \
+	$(GROUP_TIME) $(MAKE) --no-print-directory -j $(OWN_JOBS) --output-sync=line signoff-own > $(SIGNOFF_LOGS)/own.log 2>&1 & own=$$!; \
+	$(GROUP_TIME) $(MAKE) --no-print-directory signoff-views > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
+	for group in run own views; do \
+	  eval "wait \$$$$group"; result=$$?; \
+	  if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
+	  else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
+	done; \
+	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff" $(SIGNOFF_LOGS)/*.log; \
+	exit $$status
 
 signoff-run:
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/umbrine_rce
 	$(MAKE) --no-print-directory compare-timing
 
-signoff-own: netlist-checks check-upf check-upf-fail pin-map pin-map-fail
+signoff-own: netlist-checks check-upf check-upf-fail pin-map pin-map-fail check-spares check-spares-fail
 
 # IR maps first, since the hand-off carries them
 signoff-views: ir-final ir-final-fail
 	$(MAKE) --no-print-directory handoff handoff-check handoff-fail
 
-# the flow's and sign-off's ten worst endpoints of each side, in func mode
+# the flow's and sign-off's ten worst endpoints of each side, in each mode
 SIGNOFF_OUT ?= build/signoff/umbrine_rce
+COMPARE_MODES = func shift off
 compare-timing:
-	DATABASE=build/flow/db/6_final.odb SPEF=build/flow/db/6_final.spef SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/func \
-	  OUTPUT=$(SIGNOFF_OUT)/compare_timing.tsv FLOW_BUILD=build/flow openroad -threads 4 -exit -no_init scripts/compare_timing.tcl
+	@for mode in $(COMPARE_MODES); do \
+	  DATABASE=build/flow/db/6_final.odb SPEF=build/flow/db/6_final.spef SIGNOFF_MODE=$$mode SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$$mode \
+	    OUTPUT=$(SIGNOFF_OUT)/compare_timing_$$mode.tsv FLOW_BUILD=build/flow openroad -threads 4 -exit -no_init scripts/compare_timing.tcl || exit 1; \
+	done
 
 include flow/flow.mk
 include checks.mk

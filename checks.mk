@@ -234,3 +234,34 @@ pin-map-fail: $(CHECKS_DB)
 	elif grep -q "FAIL tap_tdata\[5\] is on the west edge" $(PIN_MAP_DIR)/pin_map_fail.log && grep -q "FAIL pwr_ack has no placed pin" $(PIN_MAP_DIR)/pin_map_fail.log; then \
 	  grep FAIL $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: both faults were caught"; \
 	else tail -5 $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: the check failed, but not on both faults"; exit 1; fi
+
+# Spare cells of the final layout
+.PHONY: check-spares check-spares-fail
+SPARE_FAULTS = floating outside
+
+check-spares: $(CHECKS_DIR)/final/design.odb
+	@mkdir -p $(CHECKS_DIR)/logs
+	cd $(CHECKS_ROOT) && set -o pipefail && DATABASE=$< $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(CHECKS_DIR)/logs/check_spares.log
+
+$(CHECKS_DIR)/spares/%.odb: $(CHECKS_DIR)/final/design.odb $(CHECKS_ROOT)/tests/cases/spare_faults.tcl
+	@mkdir -p $(dir $@)
+	cd $(CHECKS_ROOT) && DATABASE=$< FAULT=$* BAD_DATABASE=$@.tmp $(CHECKS_OPENROAD) tests/cases/spare_faults.tcl && mv $@.tmp $@
+
+# A spare with a floating input and one outside its region must each fail
+check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault).odb)
+	@mkdir -p $(CHECKS_DIR)/logs
+	@cd $(CHECKS_ROOT); for fault in $(SPARE_FAULTS); do \
+	  case $$fault in \
+	    floating) message="spare inputs not tied.*" ;; \
+	    outside) message="spare cells outside their domain's region" ;; \
+	  esac; \
+	  log=$(CHECKS_DIR)/logs/check_spares_fail_$$fault.log; \
+	  if DATABASE=$(CHECKS_DIR)/spares/$$fault.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl > $$log 2>&1; then \
+	    echo "check-spares-fail: the check passed the planted fault $$fault, see $$log"; exit 1; \
+	  fi; \
+	  if ! grep -q "check-spares: FAIL 1 $$message" $$log; then \
+	    tail -5 $$log; echo "check-spares-fail: the check failed, but not on the planted fault $$fault"; exit 1; \
+	  fi; \
+	  grep -A1 "check-spares: FAIL 1 " $$log; \
+	  echo "check-spares-fail: the planted fault $$fault was caught"; \
+	done

@@ -80,6 +80,10 @@ proc is_clamp {inst} {
   return [expr {[string match "*u_and" [$inst getName]] && [string match "AND2x*" [[$inst getMaster] getName]]}]
 }
 
+proc is_spare {inst} {
+  return [regexp {^(u_core/)?spare_[a-z0-9]+_[0-9]{2}_} [plain_name [$inst getName]]]
+}
+
 proc is_sequential {inst} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} [[$inst getMaster] getName]]
 }
@@ -149,10 +153,14 @@ if {$shorted} {
 # outside it, because the followpin rails of each region carry one supply.
 set mismatched 0
 set counts [dict create]
+set spare_counts [dict create VDD_AON 0 VDD_SW 0]
 foreach inst [$block getInsts] {
   set supply [cell_supply $inst]
   set place [cell_place $inst]
   dict incr counts $supply
+  if {[is_spare $inst]} {
+    dict incr spare_counts $supply
+  }
   if {!(($supply eq "VDD_AON" && $place eq "inside") || ($supply eq "VDD_SW" && $place eq "outside"))} {
     if {$mismatched < 5} {
       puts "check_crossings:   [describe $inst]"
@@ -165,7 +173,7 @@ if {$mismatched} {
 } else {
   set aon_count [expr {[dict exists $counts VDD_AON] ? [dict get $counts VDD_AON] : 0}]
   set sw_count [expr {[dict exists $counts VDD_SW] ? [dict get $counts VDD_SW] : 0}]
-  pass "every cell's supply matches its region: $aon_count on VDD_AON, $sw_count on VDD_SW"
+  pass "every cell's supply matches its region: $aon_count on VDD_AON ([dict get $spare_counts VDD_AON] spares), $sw_count on VDD_SW ([dict get $spare_counts VDD_SW] spares)"
 }
 
 # Check the switched domain
@@ -308,10 +316,14 @@ if {$misplaced} {
 # A switched net may enter a cell on VDD_AON only at a clamp's data input,
 # because any other input would float while the switched rail is off.
 set floating 0
+set aon_checked 0
+set aon_spares 0
 foreach inst [$block getInsts] {
   if {[cell_supply $inst] ne "VDD_AON"} {
     continue
   }
+  incr aon_checked
+  incr aon_spares [is_spare $inst]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -332,7 +344,7 @@ foreach inst [$block getInsts] {
 if {$floating} {
   miss "$floating inputs of always-on cells are driven from VDD_SW other than through a clamp"
 } else {
-  pass "no always-on cell takes a switched net except at a clamp's data input"
+  pass "none of the $aon_checked cells on VDD_AON ($aon_spares spares) takes a switched net except at a clamp's data input"
 }
 
 # Check the clamps
