@@ -39,7 +39,7 @@ the flow's scripts have not changed since. Release 1.0 (tag v1.0, commit
 | Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.67 mV), VDD_AON 1.03%, VSS 2.50% | signoff-9, clean-698f630 |
 | Power under the workload | recorded | 83.3 mW at TT over the overlap window (sign-off) | signoff-9 |
 | Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-9 |
-| Mutants | 85% of 30 and 70% of 20 caught | 26 of 30, 19 of 20, the same five survivors | signoff-9 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20, four survivors that change no port | mutants-abort |
 | Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-9 |
 | Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-9 |
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 988 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-9, clean-698f630 |
@@ -137,7 +137,7 @@ Open:
 - `routed.tcl` repeats the late stages' opening but for the SDC; merging it
   into `late.tcl` changes the inputs of every stage from the tree on, and
   waits for the next change there.
-- Five mutant survivors are left without a test, because none can change a
+- Four mutant survivors are left without a test, because none can change a
   port value; the plan gives the reason for each.
 - The timing views give one clock-to-output table each, so hold on paths from
   the block's outputs is optimistic there (up to 165.0 ps at SS on
@@ -209,8 +209,9 @@ clean-698f630), of which the detailed route and the routed ECO took 68.
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the final database, and `make handoff-check` reads them back (LEF and
 Liberty into OpenROAD, the netlist linked against them, the GDS top cell and
-size in KLayout, and the Liberty port arcs against flat timing at each
-corner); `make handoff-fail` damages each view once and must see it caught.
+size in KLayout, and the late and early Liberty port arcs against flat
+timing at each corner); `make handoff-fail` damages each view once and must
+see it caught.
 `build/handoff/manifest.txt` gives the size and SHA-256 of every view;
 those of release 1.0 are in `runs/release-1.0.rst`.
 
@@ -218,7 +219,8 @@ those of release 1.0 are in `runs/release-1.0.rst`.
 |---|---|---|
 | Layout | `gds/umbrine_rce.gds` | Final layout merged with the kit's cell layouts |
 | Abstract | `lef/umbrine_rce.lef` | Signal pins on M5 (north) and M6 (west, east), obstructions on M1 to M7, supply pins on the M8 and M9 straps |
-| Timing | `lib/umbrine_rce_ss.lib`, `_tt`, `_ff` | Func mode, each corner written in a session of its own |
+| Timing, late | `lib/umbrine_rce_ss.lib`, `_tt`, `_ff` | Func mode, each corner written in a session of its own, output arcs from the longest paths |
+| Timing, early | `lib/umbrine_rce_ss_min.lib`, `_tt_min`, `_ff_min` | The late view of the same session with each output arc from the shortest paths |
 | Netlist | `verilog/umbrine_rce.v` | Every cell but taps, fillers and decaps |
 | Physical netlist | `verilog/umbrine_rce_physical.v` | Every cell with its supply pins |
 | Parasitics | `spef/umbrine_rce_all_corners.spef` | One extraction for all corners |
@@ -229,9 +231,20 @@ those of release 1.0 are in `runs/release-1.0.rst`.
 The kit has no layout for `fakeram_256x128`, so the eight SRAM cells in the
 GDS are empty, and it has one set of extraction rules, so one SPEF serves
 every corner. The timing views carry no driving cell, derate, port delay or
-output load. Each has one clock-to-output table, from the longest path, so
-hold on paths from the block's outputs is optimistic in the views (by up to
-165.0 ps at SS on clean-698f630) and must be timed flat with the netlist and SPEF.
+output load. OpenSTA's `write_timing_model` gives each output one delay
+table per arc, from the longest path, which alone overstates hold on paths
+from the block's outputs (by up to 165.0 ps at SS on clean-698f630). The
+same session times the shortest path of each output arc on the flat layout
+and writes the early view, the late view with those arcs' delay tables moved
+down by the shortest path's lead. Chip timing reads each corner's late view
+for the longest paths and its `_min` view for the shortest, for example
+`read_liberty -corner ss -max lib/umbrine_rce_ss.lib` and `read_liberty
+-corner ss -min lib/umbrine_rce_ss_min.lib` in OpenSTA, or `set_min_library`
+with the `_min` view as the min version. `make handoff-check` reads them
+that way and compares input setup and hold, clock-to-output delay and
+output hold with flat timing within 10 ps at every corner; in run views the
+early views' output hold was at most 3.2 ps from flat timing, and on the
+safe side.
 
 ## Tools
 
