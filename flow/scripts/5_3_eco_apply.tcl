@@ -1,6 +1,7 @@
 # Routed ECO: one session that applies the swaps, repairs, places and routes
-# 5_3_eco.tcl runs it after the measuring session, and again with the pins
-# of a DRT-1231 stop listed in ACCESS_PINS.
+# 5_3_eco.tcl runs it after the measuring session, again with the pins of a
+# DRT-1231 stop listed in ACCESS_PINS, and in a later round on the last
+# round's database where its route left slew over the limit.
 
 source [file join [file dirname [info script]] late.tcl]
 source [file join [file dirname [info script]] 5_3_eco_names.tcl]
@@ -20,9 +21,8 @@ set eco_hold_margin 12
 # such an endpoint must have
 set hold_delay_master HB2xp67_ASAP7_75t_R
 set hold_delay_setup 100
-# Slew on long wires: the kit's pin limit (ps), the shortest net checked and
-# the wire length between the buffers put on a net over it (um)
-set signal_slew_limit 320
+# Slew on long wires: the shortest net checked and the wire length between
+# the buffers put on a net over the limit (um)
 set wire_slew_length 50
 set wire_slew_split 60
 
@@ -55,8 +55,9 @@ if {[report_vt_share] > $slvt_limit} {
 }
 
 # Time on the measured wires
-# The swaps change no wire, so the measuring session's extraction still holds.
-load_routed_wires $env(FLOW_BUILD)/reports/5_3_eco.spef
+# The swaps change no wire, so the extraction of the measuring session (or of
+# the last round's check) still holds.
+load_routed_wires $env(SPEF)
 read_routed_constraints
 
 # Note each cell's master and place ahead of the repairs

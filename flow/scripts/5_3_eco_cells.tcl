@@ -1,5 +1,8 @@
 # Cells that the routed ECO adds by hand
 
+# The kit's pin slew limit (ps)
+set signal_slew_limit 320
+
 proc hold_misses {margin} {
   # Hold endpoints under the margin at either corner, worst first
   set pins {}
