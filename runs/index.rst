@@ -623,3 +623,73 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit 698f630 <clean-698f630.rst>`_
+   * - trial-6b3baf4
+     - 6b3baf4 (flow scripts; synthesized netlist of clean-698f630)
+     - flow to the GDS with the spare units, tie cells at placement repair and the tree-stage fixes, detailed routes on 10 threads: global route +4.4 ps without overflow, detailed route 0 markers, routed ECO with two DRT-1231 restarts, 0 markers; the same stage figures as clean-e90ddf2
+     - +9.1 (flow, func mode)
+     - 0
+     - +11.9 ps (func mode)
+     - 0 (global route)
+     - 0
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - logic-3_4
+     - 6b3baf4 (trial-6b3baf4's detailed placement as the final database)
+     - ``signoff run --only equiv,structure,rtl`` with the spares placed: equiv 6 of 6, structure 7 of 7, rtl pass (9 of 38,922 compare points on random cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - mutants-abort
+     - be41adc (bench)
+     - ``signoff run --only bench,mutants``: bench 15 of 15, mutants 27 of 30 and 19 of 20 (the abort latency mutant now caught); gatesim-abort on clean-698f630's netlists: 22 of 22
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - views
+     - df032fb (hand-off), on clean-698f630's final database
+     - ``make handoff handoff-check handoff-fail`` with the early views: output hold within 2.6, 2.8 and 3.2 ps of flat timing at SS, TT and FF (165.0, 113.7 and 86.5 ps optimistic before), 13 of 13 planted faults caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - clean-e90ddf2
+     - e90ddf2
+     - one clean ``make signoff`` from an empty build folder, 169.0 minutes, exit 1 (sign-off failed): flow to the GDS in 125.2 minutes (global route without overflow, detailed route 0 markers, routed ECO with two DRT-1231 restarts, 0 markers), sign-off, own groups and hand-off views side by side in 43.8 minutes; own groups and views passed
+     - +9.1 (flow, func mode)
+     - 0
+     - +11.9 ps (func mode)
+     - 0 (global route)
+     - 0
+     - 16,493
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - signoff-10
+     - e90ddf2 (clean-e90ddf2's final database)
+     - ``signoff run --record``: SIGNOFF FAIL, 27 passed, electrical failed (2 pins of one net over 320 ps at SS, worst 338.0 ps); setup +8.5 ps, hold +11.9 ps
+     - +8.5 (sign-off, SS)
+     - 0
+     - +11.9 ps (FF)
+     -
+     - 0
+     - 16,493
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - clock-report-e90ddf2
+     - e90ddf2 (clean-e90ddf2's final database and SPEF)
+     - the clock report's script in every mode and corner: 0 of 517 ``clk`` port registers outside 44.4 ps (worst +18.8 ps at SS), worst tree pin 55.2 ps at TT, ``aclk`` skew 82.4 ps at SS with the four spare flip-flops
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
