@@ -239,6 +239,15 @@ worst hold into one +12.1 ps at FF (bank 6 write data). Power counts
 31.1 mW for the SRAMs, which is what the macro power of the sign-off
 configuration states.
 
+The routed ECO now checks slew on each round's own route (commit 132b73f).
+Run eco-round2 ran that round by hand on this build's ``5_3_eco.odb``: the
+check session read the same three pins over 310 ps (338.0, 334.2 and
+312.1 ps), a second apply session from that database with no flavour swap
+added or resized 7 cells, rerouted 14 nets and routed with 0 markers and no
+DRT-1231 stop, and the check then read no signal pin over 310 ps, the worst
+at 304.5 ps. Timing after that round was not reported, and fill, the final
+views and sign-off were not run on it.
+
 ``make compare-timing`` did not run, since the recipe stops when the
 sign-off run fails. The flow's final reports read setup +9.1 ps and hold
 +11.9 ps in func mode, and the slew of the same two pins.

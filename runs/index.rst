@@ -693,3 +693,23 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - eco-round2
+     - 132b73f (routed ECO), on clean-e90ddf2's ``5_3_eco.odb``
+     - the routed ECO's second round by hand: check 3 pins over 310 ps (338.0 ps worst), apply without swaps (7 cells, 14 nets, 0 markers), check again 0 pins over 310 ps (worst 304.5 ps); not filled or signed off
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - ci-9891da7
+     - 9891da7
+     - CI from a clean clone with an empty home, beside a routed ECO session, 14.6 minutes, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_

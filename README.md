@@ -10,49 +10,68 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-698f630 (run clean-698f630): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-e90ddf2 (run clean-e90ddf2): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+
+## Releases
+
+| Version | Commit | Layout build | Sign-off run | Release-bars run | Record, with the views' checksums |
+|---|---|---|---|---|---|
+| 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 | release-1.0 | `runs/release-1.0.rst` |
+
+A release is named by its commit: check it out and run `make signoff` to
+rebuild its layout, views and sign-off. Release 1.1 (spare cells, the
+tree-stage and tie-cell fixes, early timing views) is not declared: its
+build, clean-e90ddf2 of commit e90ddf2, failed sign-off on the slew of one
+net (below), so its release bars were not run.
 
 ## Targets and results
 
-The block is signed off: one `make signoff` from a clean clone with an
-empty build folder (build clean-698f630, commit 698f630, with
-`signoff/pending` deleted by commit 47f87ab before its sign-off started)
-ran from synthesis to the GDS, the whole sign-off and the project's own
-checks, and its `signoff run --record` (run signoff-9, every mode at every
-corner) gave SIGNOFF PASS with 28 checks passed and nothing pending. The
-figures below come from that one run (record `runs/clean-698f630.rst`);
-the flow's scripts have not changed since. Release 1.0 (tag v1.0, commit
-9a7f899) is the earlier layout, route-5's, signed off with the release bars
-(`runs/release-1.0.rst`).
+The current layout is not signed off. One `make signoff` from a clean clone
+of commit e90ddf2 with an empty build folder (build clean-e90ddf2) ran from
+synthesis to the GDS, the whole sign-off and the project's own checks. Its
+`signoff run --record` (run signoff-10, every mode at every corner) gave
+SIGNOFF FAIL with 27 checks passed and one failed: two pins of one net over
+the slew limit at SS (338.0 ps against 320 ps), which the routed ECO's own
+route made (see Open). The own checks and the hand-off views passed. The
+figures below come from that make (record `runs/clean-e90ddf2.rst`). The
+last signed-off layout is clean-698f630's (signoff-9, 28 checks passed,
+record `runs/clean-698f630.rst`), which has no spare cells.
 
-| Target | Requirement | Measured on clean-698f630 | Run |
+Paths that touch `fakeram_256x128` are timed with its typical-only view and
+twice the cell derate (10%), and its power is what its Liberty and the
+macro power of the sign-off configuration state. Figures that rest on that
+model are marked as estimates (est.).
+
+| Target | Requirement | Measured on clean-e90ddf2 | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +11.4 ps (`tap_tready` to `u_core/g_smoother[1].u_smoother/range_q[0]`); output budgets +38.9 ps (`u_aon/dom_clamp_n` to `tap_tdata[118]`) | signoff-9 |
-| Hold at every corner | slack >= 0 | +10.7 ps at FF (`u_core/u_crossbar/zero_b_q[1]` SI), +20.1 ps at TT, +32.9 ps at SS; output hold +37.4 ps at FF | signoff-9 |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (worst 308.7 ps at SS against 320 ps); capacitance worst 13.3 fF against 23.04 fF | signoff-9 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,429 register clock pins over (worst 47.5 ps at TT); `clk` port registers within 23.4, 15.6 and 12.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-9 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-9 |
-| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-9 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807) | signoff-9 |
-| SLVT share | at most 25% of cells | 20.8% after the routed ECO | clean-698f630 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,350 um2 | signoff-9 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.18%, VSS 1.20%, VDD_AON 0.69%; own analysis under the workload: VDD_SW 2.33% (14.67 mV), VDD_AON 1.03%, VSS 2.50% | signoff-9, clean-698f630 |
-| Power under the workload | recorded | 83.3 mW at TT over the overlap window (sign-off) | signoff-9 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-9 |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20, four survivors that change no port | mutants-abort |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-9 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-9 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (164 clamps, 988 cells on always-on nets), four-state power-down in idle, in a tap packet, in the transform and with a frame waiting, four-state resets and scan shift (9 chains, 1,742 cycles) pass, each failure case caught | signoff-9, clean-698f630 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-698f630 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,441 nets open) | clean-698f630, signoff-9 |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-9 |
-| Clean `make signoff` | inside one working session | 3.2 hours in all (192.8 minutes): the flow 2.0 hours to the GDS, then the sign-off, own checks and hand-off views 74 minutes | clean-698f630 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +8.5 ps (`tap_tready` to `u_core/u_output/tap_tdata[103]`); output budgets +27.7 ps (`u_aon/dom_clamp_n` to `tap_tdata[100]`); paths through the SRAMs +73.1 ps (est.) | signoff-10 |
+| Hold at every corner | slack >= 0 | +11.9 ps at FF (`u_core/exponent_q[1][1]` to `u_core/u_output/tap_tuser[15]`), +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps at FF; paths into the SRAMs +12.1 ps at FF (est.) | signoff-10 |
+| Slew and capacitance | Liberty and SDC limits | **missed**: 2 pins over 320 ps at SS, on one net (`u_core/_6357_/B` 338.0 ps, `u_core/_6356_/Y` 334.2 ps); 0 at TT and FF; capacitance worst 12.99 fF against 23.04 fF | signoff-10 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,529 register clock pins over (worst 47.4 ps at TT); `clk` port registers within 18.8, 16.7 and 15.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-10 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-10 |
+| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-10 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807); the 1,300 spare cells are added after synthesis and do not count | signoff-10 |
+| SLVT share | at most 25% of cells | 20.7% after the routed ECO | clean-e90ddf2 |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,493 um2 with 147 um2 of spares | signoff-10 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.16%, VSS 1.16%, VDD_AON 0.71% (est.); own analysis under the workload: VDD_SW 2.35% (14.8 mV), VDD_AON 1.05%, VSS 2.47% (est.) | signoff-10, clean-e90ddf2 |
+| Power under the workload | recorded | 83.4 mW at TT over the overlap window, 31.1 mW of it the SRAMs (est.) | signoff-10 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-10 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20, four survivors that change no port | signoff-10 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-10 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-10 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (52 always-on spares among the always-on cells), four-state power and reset simulations and scan shift (9 chains, 100 spare flip-flops set apart) pass, each failure case caught | signoff-10, clean-e90ddf2 |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-e90ddf2 |
+| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units, 1.0% of the 126,838 cells of the final netlist; `make check-spares` passes and catches both planted faults | clean-e90ddf2 |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,477 nets open) | clean-e90ddf2, signoff-10 |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-10 |
+| Hand-off views | read back within 10 ps of flat timing | 450 port checks within 2.6, 3.0 and 3.3 ps and 182 output hold checks within 2.6, 2.8 and 3.2 ps at SS, TT and FF; 13 of 13 planted faults caught | clean-e90ddf2 |
+| Clean `make signoff` | inside one working session | 2.8 hours in all (169.0 minutes): the flow 125.2 minutes to the GDS, then the sign-off, own checks and hand-off views 43.8 minutes side by side | clean-e90ddf2 |
 
 ## What is closed and what is open
 
-The current layout is build clean-698f630's (signoff-9). The RTL is
-frozen at commit b75b432, with four later changes whose reasons come from
-sign-off reports (see the plan, RTL freeze).
+The current layout is build clean-e90ddf2's (signoff-10), not signed off.
+The RTL is frozen at commit b75b432, with four later changes whose reasons come
+from sign-off reports (see the plan, RTL freeze).
 
 Closed:
 - Specification, interface, design review table, reference model and the
@@ -60,88 +79,93 @@ Closed:
 - Full RTL at LANES = 4, bit exact against the model, with a testbench of
   eleven runs, mutants and line, branch and toggle coverage above their bars.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
-  power regions and their grids, clock trees, routing without overflow, a
-  routed ECO that repairs slew (long wires included), constant nets, setup
-  (flavour swaps and sizing) and hold on the extracted wires, fill and the
-  final views.
-- Sign-off: SIGNOFF PASS from one clean `make signoff` (signoff-9 in build
-  clean-698f630), with the project's own checks and the hand-off views and
-  their read-back passing in the same make; the release bars
-  (`signoff run --release`, run release-698f630) pass on the same layout,
-  29 checks with the record's 18 figures.
-- Clock bars (signoff-8 missed both): the tree stages now put a repeater
-  on each leaf net that a clock buffer of the largest size cannot drive
-  within 60 ps, and move the clock gates of late `clk` port registers ahead
-  of their driving buffer (commit 5ab757a). signoff-9: no register clock
-  pin over 60 ps at TT (47.5 ps worst, against 107.8 ps), no port register
-  outside the window (23.4 ps worst at SS, against 74.1 ps). The detailed
-  route already showed both (run clock-report-5_2b).
-- Output budgets, signal slew and hold margin (closed in signoff-8, and
-  again in signoff-9): the flow's routed sessions read the SDC after the
-  extracted wires, and long wires to far loads are buffered (commit
-  152cd76). `make compare-timing` on signoff-9: the ten worst setup
-  endpoints at SS and hold endpoints at FF and SS are the same on both
-  sides, within 0.1 ps.
+  power regions and their grids, tie cells and spare cells at placement
+  repair, clock trees, routing without overflow, a routed ECO that repairs
+  slew (long wires included), setup (flavour swaps and sizing) and hold on
+  the extracted wires, fill and the final views.
+- Spare cells for metal-only changes: 100 units of 13 cells (1,300 cells,
+  147.26 um2, 0.29% of the core) in six switched groups over the ingress,
+  both smoothers, the lanes, the crossbar and the output unit, and one
+  always-on group beside the controller and the clamps. Their flip-flops
+  are clock tree leaves, every input is tied to its unit's tie cell, and all
+  are dont_touch. `make check-spares` lists them and fails on a spare with
+  a floating input or outside its region (both planted, both caught).
+- Tree-stage leftovers: the clock gate move removes a buffer that it leaves
+  without a load (`u_core/delaybuf_20_clk` in clean-e90ddf2), and the tree
+  repair fails on any clock tree cell that drives nothing
+  (`check-flow-faults` plants one). The routed sessions open through
+  `late.tcl`, and the final stage reports func, shift and off mode, as
+  `make compare-timing` does. The flow's own mode (test controls free) is
+  not reported: beyond the three modes it times scan shift at the
+  functional clock, which shift mode times at its 100 MHz, and paths from
+  `test_mode`, which is held for a whole test.
+- The sign-off groups run as three makes with their own job slots; peak
+  memory 16.7 GB for sign-off, 2.6 GB for the own checks and 6.3 GB for
+  the views, 25.6 GB together at most (clean-e90ddf2).
+- Timing views with early arcs: each corner has a late view and an early
+  (`_min`) view whose output arcs come from the shortest paths, and
+  `make handoff-check` compares output hold with flat timing within 10 ps
+  (run views on clean-698f630's layout: from up to 165.0 ps optimistic to
+  within 3.2 ps; clean-e90ddf2: within 2.6, 2.8 and 3.2 ps at SS, TT and
+  FF, 13 planted faults caught).
+- The abort run of the bench holds the abort latency to the interface's
+  four clk edges, which catches a former mutant survivor (run
+  mutants-abort: 27 of 30 and 19 of 20).
+- Synthesis gives one netlist from any checkout, but for Yosys's `src`
+  attributes, which name the synthesis folder: clean-e90ddf2's netlist and
+  clean-698f630's are equal with that name masked. Each clean build's
+  record gives the netlist's SHA-256.
 - The routed ECO restarts in a new session when its router stops on
   DRT-1231 (a pin without access points), with that pin's net destroyed
-  from the start; in clean-698f630 the first session stopped at the same
-  pin as in both earlier builds and the second routed clean.
-- Synthesis gives one netlist from any checkout folder and home (commit
-  8ade94a); clean-698f630's synthesis, on a machine whose build cache was
-  empty, gave 114,734 cells, signoff-8's count.
-- The grid check runs where the grid is made and where cells are
-  legalised; seven stages without it write the same databases, 2 to 4
-  minutes faster each (run checks-verify).
-- CI from a clean clone with an empty home: 13.7 minutes at commit 698f630
-  (run ci-698f630, beside the clean build's first stages) and 20.3 minutes
-  at 5bbe939 (run ci-5bbe939, beside a whole sign-off run), and 15.0
-  minutes at b49e51b alone on the machine (run ci-b49e51b), against the
-  aim of 20.
+  from the start; clean-e90ddf2 needed two restarts and routed clean in its
+  third session.
+- CI from a clean clone with an empty home: 14.6 minutes at commit 9891da7
+  (run ci-9891da7, beside a routed ECO session), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
-- Hand-off views of clean-698f630's layout, their read-back and their 12
-  planted faults, and IR maps of every rail under the workload
-  (`runs/ir_final_*.png`), from the same make. The integration guide's
-  figures from a final layout (IR, clock report, scan chains, port
-  slack, the views' read-back) are clean-698f630's.
 
 Open:
-- No release has been declared on clean-698f630's layout: its release
-  bars pass (run release-698f630), but release 1.0 (tag v1.0) is still
-  route-5's layout.
-- The flow's final timing report times the flow's own mode, in which the
-  `test_mode` port into the controller's `aclk` registers is free; its
-  worst hold is there (+1.0 ps in clean-698f630, -60.3 ps in
-  clean-67c43ac). Every sign-off mode holds `test_mode` constant, so none
-  times these paths. The report is not yet in func mode.
+- Slew at SS (signoff-10): net `u_core/_2691_`, an AO21x1 driving an OR2 79
+  um away, reads 338.0 ps at its load against 320 ps. On the detailed
+  route's wires, where the routed ECO measures and repairs, the same pin
+  read 200.6 ps; the ECO's own route took it over the limit, and nothing
+  measured slew after that route. The flow's final report shows it too.
+  The routed ECO now extracts each round's result and, while any signal
+  pin is over 310 ps, repairs and routes once more from that round's
+  database (`5_3_eco_check.tcl`, up to three rounds). Run by hand as the
+  second round on clean-e90ddf2's routed ECO database (run eco-round2), it
+  repaired the net (7 cells added or resized, 14 nets rerouted, 0 router
+  markers, no DRT-1231) and its check then read no signal pin over 310 ps
+  (worst 304.5 ps). The stage as a whole waits for a clean build, and the
+  row stands in `signoff/pending`.
+- Release 1.1 is not declared, and its release bars were not run, until a
+  clean build of the fixed ECO passes sign-off.
+- `make compare-timing` did not run in clean-e90ddf2's make, since its
+  recipe follows a sign-off run that must pass. The flow's final timing of
+  each mode read setup +9.1 ps and hold +11.9 ps in func mode against
+  sign-off's +8.5 and +11.9 ps.
+- The `aclk` tree's skew rose to 82.4 ps at SS (4.6 ps in clean-698f630)
+  with the four always-on spare flip-flops on it; every `aclk` port
+  register stays within 3.7 ps of the mean, and which registers set the
+  maximum was not examined.
+- Four mutant survivors have no test: an unreset smoother after `rst_n`,
+  the second smoother's inverted `done`, the controller's clock enable held
+  at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
+  stuck at 0. None changes a port value, sign-off's bench rules allow no
+  look inside the design, and proofs of the second and fourth were tried
+  and did not finish (81 s and 244 s, stopped). The plan gives the reason
+  for each.
+- The routed ECO allows four router sessions; clean-e90ddf2 used three.
+  DRT-1231 stops on SE pins of untouched flip-flops are not understood.
+- The raw SHA-256 of the synthesized netlist follows the checkout's path
+  through the `src` attributes; a checksum with the folder name masked is
+  given in the record, not written by the build.
 - In clean-67c43ac the routed ECO put two delay cells at
-  `u_core/sample_q[9]`, its second round reading -12.1 ps after the first
-  (0.7 ps before); why was not found. clean-698f630 needed no delay cell.
-- The tree repair's clock gate move leaves a buffer without loads where
-  the moved gate was its only load: in clean-698f630,
-  `u_core/delaybuf_18_clk` (BUFx16f) still hangs on the `clk` tree with
-  no load (found by a database query after signoff-9; the tree builder's
-  81 `clkload` cells are its own dummy loads). It costs clock power and
-  loads its driver's net; removing it changes the tree stage and waits for
-  the next change there.
-- The sign-off groups share one `make -j 3`, whose job slots count
-  recipes, not groups; each group in a make of its own is not written.
-- Whether synthesis gives the same netlist on another machine is known
-  only by its cell count (114,734 again, on this session's machine); the
-  netlist's checksum of earlier builds was not kept.
-- The routed ECO frees SLVT masters for its setup sizing step (the SLVT
-  share is checked after it) and replaces the tie buffers of synthesis
-  (1,040 tie cells); placement repair is where the latter belong, but moving
-  them there reruns every stage from placement. The sizing step restates
-  the platform's barred-cell patterns that `bar_cells` holds.
-- `routed.tcl` repeats the late stages' opening but for the SDC; merging it
-  into `late.tcl` changes the inputs of every stage from the tree on, and
-  waits for the next change there.
-- Four mutant survivors are left without a test, because none can change a
-  port value; the plan gives the reason for each.
-- The timing views give one clock-to-output table each, so hold on paths from
-  the block's outputs is optimistic there (up to 165.0 ps at SS on
-  clean-698f630, as the read-back lists).
+  `u_core/sample_q[9]`, its second round reading -12.1 ps after the first;
+  why was not found. clean-698f630 and clean-e90ddf2 needed no delay cell.
+- The spare check holds its own copy of the flow's group table, and a spare
+  that a later metal-only change uses will read as loaded until the check
+  is told of it.
 
 ## Documents
 
@@ -169,26 +193,31 @@ placement and scan stitching (`3_2_scan`), where each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 an unconnected supply pin or a grid shape joined to nothing
 (`check-flow-faults` plants each of these once, with an escaped name for the
-routed ECO's check and an SDC read before a routed session's extracted
-wires). On that database it then runs the floorplan and scan
+routed ECO's check, an SDC read before a routed session's extracted wires
+and a clock buffer without a load). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
 commit b49e51b took 15.0 minutes from a clean clone with an empty home,
-alone on the machine (run ci-b49e51b), against an aim of 20.
+alone on the machine (run ci-b49e51b), and 14.6 minutes at 9891da7 (run
+ci-9891da7), against an aim of 20.
 
-`make signoff` builds the rest of the flow (placement repair, clock trees,
-routing, the routed ECO, fill, the final views and the GDS) and then runs
-three groups side by side:
+`make signoff` builds the rest of the flow (placement repair with the tie
+and spare cells, clock trees, routing, the routed ECO, fill, the final views
+and the GDS) and then runs three groups side by side, each a make of its
+own with its own job slots and its log in `build/signoff/logs/`:
 
-- the whole sign-off, `signoff run --record`, which writes its figures to
-  `runs/signoff.csv`, followed by `make compare-timing`, which lists the
-  flow's and sign-off's ten worst endpoints of each side together;
-- the project's own checks on the final layout: `make netlist-checks` (the
-  crossing check on the database and the netlist, the four-state power and
-  reset simulations and the scan shift simulation, each with its planted
-  fault), `make check-upf` and `make pin-map`, with their failure cases;
+- the whole sign-off, `signoff run --record` on `JOBS` threads, which writes
+  its figures to `runs/signoff.csv`, followed by `make compare-timing`,
+  which lists the flow's and sign-off's ten worst endpoints of each side
+  together in func, shift and off mode;
+- the project's own checks on the final layout, on `OWN_JOBS` (2) slots:
+  `make netlist-checks` (the crossing check on the database and the
+  netlist, the four-state power and reset simulations and the scan shift
+  simulation, each with its planted fault), `make check-upf`, `make
+  pin-map` and `make check-spares`, with their failure cases;
 - the static IR maps under the workload (`make ir-final`, writing
-  `runs/ir_final_*.png`) and then the hand-off views (below).
+  `runs/ir_final_*.png`) and then the hand-off views (below), whose
+  sessions run four at a time.
 
 The release bars are then judged by `signoff run signoff/umbrine_rce.toml
 --release --out build/signoff/release`, after `make signoff` has ended: the
@@ -199,10 +228,10 @@ stages run on 8 threads and the detailed routes on 14 (`FLOW_THREADS`,
 `ROUTE_THREADS`). A stage reruns only when the content of its scripts or of
 the database before it changes. Synthesis runs on a copy of `rtl/` and
 `flow/` under `/tmp/umbrine_rce_synth_*` (removed afterwards) with an empty
-HOME, since its netlist otherwise follows the checkout's path length and
-HOME. With `JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14` on this 15-core
-machine, `make signoff` from an empty build took 192.8 minutes (run
-clean-698f630), of which the detailed route and the routed ECO took 68.
+HOME, and writes the netlist's SHA-256 beside it (`1_synth.v.sha256`). With
+`JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14` on this 15-core machine, `make
+signoff` from an empty build took 169.0 minutes (run clean-e90ddf2), of which
+the detailed route and the routed ECO took 71 minutes.
 
 ## Hand-off views
 
