@@ -31,31 +31,8 @@ proc lookup {dictionary key default} {
 }
 
 # Expected units
-# Group, name prefix, domain and units, as the repair stage places them
-set spare_groups {
-  ingress u_core/spare_ingress PD_SW 16
-  smoother0 u_core/spare_smoother0 PD_SW 16
-  smoother1 u_core/spare_smoother1 PD_SW 16
-  lanes u_core/spare_lanes PD_SW 32
-  crossbar u_core/spare_crossbar PD_SW 8
-  output u_core/spare_output PD_SW 8
-  aon spare_aon PD_AON 4
-}
-set spare_unit {
-  tie TIELOx1_ASAP7_75t_L
-  inv_0 INVx2_ASAP7_75t_L
-  inv_1 INVx2_ASAP7_75t_L
-  nand_0 NAND2x1_ASAP7_75t_L
-  nand_1 NAND2x1_ASAP7_75t_L
-  nor_0 NOR2x1_ASAP7_75t_L
-  nor_1 NOR2x1_ASAP7_75t_L
-  aoi21 AOI21x1_ASAP7_75t_L
-  oai21 OAI21x1_ASAP7_75t_L
-  aoi22 AOI22x1_ASAP7_75t_L
-  buf_small BUFx2_ASAP7_75t_L
-  buf_large BUFx6f_ASAP7_75t_L
-  flop SDFHx1_ASAP7_75t_L
-}
+# The tables of the flow's settings, with the tie cell listed first
+set unit_cells [concat [list tie $spare_tie_master] $spare_unit]
 set rail(PD_SW) VDD_SW
 set rail(PD_AON) VDD_AON
 set ground VSS
@@ -106,9 +83,9 @@ puts [format "check-spares: core %.2f um2, PD_AON from x = %.3f um" $core_area [
 
 # Find the spares by name
 set expected [dict create]
-foreach {group prefix domain units} $spare_groups {
+foreach {group prefix domain pattern units} $spare_groups {
   for {set unit 0} {$unit < $units} {incr unit} {
-    foreach {cell master} $spare_unit {
+    foreach {cell master} $unit_cells {
       set unit_name [format "%s_%02d" $prefix $unit]
       dict set expected ${unit_name}_$cell [list $group $domain $cell $master $unit_name]
     }
@@ -146,10 +123,10 @@ dict for {name item} $expected {
   }
 }
 set unit_count 0
-foreach {group prefix domain units} $spare_groups {
+foreach {group prefix domain pattern units} $spare_groups {
   incr unit_count $units
 }
-set group_count [expr {[llength $spare_groups] / 4}]
+set group_count [expr {[llength $spare_groups] / 5}]
 if {[llength $missing]} {
   miss "[llength $missing] of [dict size $expected] spare cells are missing" $missing
 }
@@ -188,7 +165,7 @@ foreach spare $spares {
 }
 puts "check-spares:"
 puts [format "check-spares: %-7s %-10s %5s %6s %9s %7s" domain group units cells "area um2" "of core"]
-foreach {group prefix domain units} $spare_groups {
+foreach {group prefix domain pattern units} $spare_groups {
   set area [lookup $group_area $group 0.0]
   puts [format "check-spares: %-7s %-10s %5d %6d %9.2f %6.3f%%" $domain $group $units \
     [lookup $group_cells $group 0] $area [expr {100.0 * $area / $core_area}]]
@@ -199,7 +176,7 @@ puts [format "check-spares: %-7s %-10s %5d %6d %9.2f %6.3f%%" all "" $unit_count
 # Tabulate by type
 puts "check-spares:"
 puts [format "check-spares: %-10s %-20s %5s %6s %9s" type master PD_SW PD_AON "area um2"]
-foreach {cell master} $spare_unit {
+foreach {cell master} $unit_cells {
   set type [regsub {_[0-9]$} $cell ""]
   if {[info exists listed($type)]} {
     continue

@@ -103,31 +103,6 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 # and become dont_touch after the clock tree, whose builder must reconnect
 # their clock pins: a later change that uses one then finds a balanced leaf
 # in place, where a tied clock pin would need a new, unbalanced clock wire.
-set spare_unit {
-  inv_0 INVx2_ASAP7_75t_L
-  inv_1 INVx2_ASAP7_75t_L
-  nand_0 NAND2x1_ASAP7_75t_L
-  nand_1 NAND2x1_ASAP7_75t_L
-  nor_0 NOR2x1_ASAP7_75t_L
-  nor_1 NOR2x1_ASAP7_75t_L
-  aoi21 AOI21x1_ASAP7_75t_L
-  oai21 OAI21x1_ASAP7_75t_L
-  aoi22 AOI22x1_ASAP7_75t_L
-  buf_small BUFx2_ASAP7_75t_L
-  buf_large BUFx6f_ASAP7_75t_L
-  flop SDFHx1_ASAP7_75t_L
-}
-set spare_tie_master TIELOx1_ASAP7_75t_L
-# Group, name prefix, domain, cells that it serves and units
-set spare_groups {
-  ingress u_core/spare_ingress PD_SW {^u_core/g_ingress} 16
-  smoother0 u_core/spare_smoother0 PD_SW {^u_core/g_smoother\\?\[0} 16
-  smoother1 u_core/spare_smoother1 PD_SW {^u_core/g_smoother\\?\[1} 16
-  lanes u_core/spare_lanes PD_SW {^u_core/g_(lane|twiddle)} 32
-  crossbar u_core/spare_crossbar PD_SW {^u_core/u_crossbar/} 8
-  output u_core/spare_output PD_SW {^u_core/u_output/} 8
-  aon spare_aon PD_AON {^u_(aon|clamp)} 4
-}
 set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
 set aon_edge [expr {$aon_x1 - round($aon_gap * [$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
