@@ -33,7 +33,10 @@ synthesis to the GDS, the whole sign-off and the project's own checks. Its
 SIGNOFF FAIL with 27 checks passed and one failed: two pins of one net over
 the slew limit at SS (338.0 ps against 320 ps), which the routed ECO's own
 route made (see Open). The own checks and the hand-off views passed. The
-figures below come from that make (record `runs/clean-e90ddf2.rst`). The
+figures below come from that make (record `runs/clean-e90ddf2.rst`). Since
+that build the routed ECO checks slew on its own route and repairs again
+(commit 132b73f), and the spare tables moved into the flow's settings
+without a change of result (5a2a91d); no clean build has run them. The
 last signed-off layout is clean-698f630's (signoff-9, 28 checks passed,
 record `runs/clean-698f630.rst`), which has no spare cells.
 
@@ -163,9 +166,10 @@ Open:
 - In clean-67c43ac the routed ECO put two delay cells at
   `u_core/sample_q[9]`, its second round reading -12.1 ps after the first;
   why was not found. clean-698f630 and clean-e90ddf2 needed no delay cell.
-- The spare check holds its own copy of the flow's group table, and a spare
-  that a later metal-only change uses will read as loaded until the check
-  is told of it.
+- A spare that a later metal-only change uses will read as loaded or
+  untied in `make check-spares` until the check is told of it. The check
+  and the placement repair read one table of spares (`settings.tcl`, commit
+  5a2a91d).
 
 ## Documents
 
