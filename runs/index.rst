@@ -713,3 +713,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - ci-5a2a91d
+     - 5a2a91d
+     - CI from a clean clone with an empty home, 14.0 minutes, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_

@@ -123,7 +123,8 @@ Closed:
   from the start; clean-e90ddf2 needed two restarts and routed clean in its
   third session.
 - CI from a clean clone with an empty home: 14.6 minutes at commit 9891da7
-  (run ci-9891da7, beside a routed ECO session), against the aim of 20.
+  (run ci-9891da7, beside a routed ECO session) and 14.0 minutes at 5a2a91d
+  (run ci-5a2a91d), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout.
 
