@@ -51,10 +51,24 @@ foreach clock [all_clocks] {
     continue
   }
   set times {}
+  set logic_times {}
+  set latest_spare ""
+  set latest_spare_time 0.0
   dict for {pin corners} [dict get $latencies $name] {
-    lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
+    set time [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend times $time
+    set register [sta::get_full_name [$pin instance]]
+    if {[regexp {(^|/)spare_} $register]} {
+      if {$time > $latest_spare_time} {
+        set latest_spare_time $time
+        set latest_spare $register
+      }
+    } else {
+      lappend logic_times $time
+    }
   }
   set times [lsort -real $times]
+  set logic_times [lsort -real $logic_times]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 
   # Find the worst slew on the tree
@@ -70,6 +84,15 @@ foreach clock [all_clocks] {
   puts [format "clock-report: %s %s %s registers %d insertion %.1f/%.1f/%.1f ps skew %.1f ps slew %.1f ps at %s (%s)" \
     $corner $mode $name [llength $times] [lindex $times 0] $mean [lindex $times end] \
     [expr {[lindex $times end] - [lindex $times 0]}] $worst_slew $worst_pin $source]
+
+  # Skew without the spare flip-flops
+  # Spares carry no data path until an ECO uses them, so they are shown apart.
+  if {$latest_spare ne ""} {
+    puts [format "clock-report: %s %s %s without spares: registers %d insertion %.1f/%.1f ps skew %.1f ps, latest spare %.1f ps at %s" \
+      $corner $mode $name [llength $logic_times] [lindex $logic_times 0] [lindex $logic_times end] \
+      [expr {[lindex $logic_times end] - [lindex $logic_times 0]}] $latest_spare_time $latest_spare]
+  }
+
   # Port registers' offset from the mean, against 5% of the period or
   # 30 ps, whichever is more
   set period [get_property $clock period]
