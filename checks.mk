@@ -265,3 +265,42 @@ check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault)
 	  grep -A1 "check-spares: FAIL 1 " $$log; \
 	  echo "check-spares-fail: the planted fault $$fault was caught"; \
 	done
+
+# Mutant proofs
+# Each mutant that the testbench cannot catch is proved equivalent to the RTL
+# at the ports, one proof at a time under PROOF_SECONDS. The proofs run on the
+# RTL alone, so no final database is needed.
+PROOF_DIR := $(CHECKS_DIR)/proof
+PROOF_SECONDS ?= 600
+PROOF_MUTANTS = smoother_reset smoother_done power_clock_test scan_clamp_gate
+PROOF_SCRIPT = $(CHECKS_ROOT)/scripts/proof/prove_mutant.sh
+PROOF_CASES = $(CHECKS_ROOT)/tests/cases/mutants
+
+.PHONY: prove-mutants prove-mutants-fail
+
+prove-mutants:
+	@mkdir -p $(PROOF_DIR)/logs
+	@failed=""; \
+	for mutant in $(PROOF_MUTANTS); do \
+	  PROOF_SECONDS=$(PROOF_SECONDS) $(PROOF_SCRIPT) $$mutant $(PROOF_CASES)/$$mutant.patch $(PROOF_DIR)/$$mutant \
+	    2>&1 | tee $(PROOF_DIR)/logs/$$mutant.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$mutant"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "prove-mutants: FAIL, not proved:$$failed"; exit 1; fi; \
+	echo "prove-mutants: PASS, all $(words $(PROOF_MUTANTS)) mutants equivalent at the ports"
+
+# A mutant that the testbench catches, and the test_mode mutant without its
+# interface rule, must both fail
+prove-mutants-fail:
+	@mkdir -p $(PROOF_DIR)/logs
+	@for case in abort_edge:abort_edge power_clock_test:power_clock_test_no_rule; do \
+	  mutant=$${case%%:*}; run=$${case##*:}; log=$(PROOF_DIR)/logs/$$run.log; \
+	  rule=; [ $$run = $$mutant ] || rule=none; \
+	  PROOF_RULE=$$rule PROOF_SECONDS=$(PROOF_SECONDS) $(PROOF_SCRIPT) $$mutant $(PROOF_CASES)/$$mutant.patch $(PROOF_DIR)/$$run \
+	    2>&1 | tee $$log; \
+	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "prove-mutants-fail: the proof passed $$run"; exit 1; fi; \
+	  if ! grep -q "FAIL (not proved equivalent in" $$log; then \
+	    echo "prove-mutants-fail: the proof of $$run stopped before its verdict, see $$log"; exit 1; \
+	  fi; \
+	  echo "prove-mutants-fail: $$run was not proved equivalent, as it must not be"; \
+	done

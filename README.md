@@ -150,17 +150,30 @@ Open:
   recipe follows a sign-off run that must pass. The flow's final timing of
   each mode read setup +9.1 ps and hold +11.9 ps in func mode against
   sign-off's +8.5 and +11.9 ps.
-- The `aclk` tree's skew rose to 82.4 ps at SS (4.6 ps in clean-698f630)
-  with the four always-on spare flip-flops on it; every `aclk` port
-  register stays within 3.7 ps of the mean, and which registers set the
-  maximum was not examined.
+- The `aclk` tree's skew read 82.4 ps at SS in clean-e90ddf2 (4.6 ps in
+  clean-698f630). The clock report now prints each clock without its spare
+  flip-flops (run clock-spares-e90ddf2, slow corner, func mode): the 96
+  controller and clamp registers lie within 6.6 ps (491.0 to 497.6 ps),
+  and the whole spread is one always-on spare, `spare_aon_00_flop`, placed
+  by the clamps about 215 um south of the controller and clocked at 573.3
+  ps through one repeater. A spare carries no data path until an ECO uses
+  it, so no timing check sees this skew. An ECO that wires that flip-flop
+  must time it with its own latency.
 - Four mutant survivors have no test: an unreset smoother after `rst_n`,
   the second smoother's inverted `done`, the controller's clock enable held
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
-  stuck at 0. None changes a port value, sign-off's bench rules allow no
-  look inside the design, and proofs of the second and fourth were tried
-  and did not finish (81 s and 244 s, stopped). The plan gives the reason
-  for each.
+  stuck at 0. Sign-off's bench rules allow no look inside the design, so
+  `make prove-mutants` proves them equivalent to the RTL at the ports, one
+  proof at a time within 600 s (run proofs). The scan clamp gate
+  mutant is proved (5 s). The clock enable mutant is proved (22 s) under
+  the interface rule that power-up is complete before `test_mode` rises,
+  and without that rule its proof fails. The two smoother mutants are not
+  proved: each changes a register of its own, and the argument that no
+  port sees it needs invariants (the walking smoother ends before the next
+  frame's smoothing, both smoothers run in lock step) that are not proved.
+  `make prove-mutants` fails on these two, a listed miss.
+  `make prove-mutants-fail` shows that the proof fails on the caught
+  `abort_q` mutant and on the clock enable mutant without its rule.
 - The routed ECO allows four router sessions; clean-e90ddf2 used three.
   DRT-1231 stops on SE pins of untouched flip-flops are not understood.
 - The raw SHA-256 of the synthesized netlist follows the checkout's path
