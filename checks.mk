@@ -268,8 +268,10 @@ check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault)
 
 # Mutant proofs
 # Each mutant that the testbench cannot catch is proved equivalent to the RTL
-# at the ports, one proof at a time under PROOF_SECONDS. The proofs run on the
-# RTL alone, so no final database is needed.
+# at the ports, one proof at a time under PROOF_SECONDS. A mutant whose proof
+# rests on an invariant gets it proved first, on both copies from reset, under
+# the same limit. The proofs run on the RTL alone, so no final database is
+# needed.
 PROOF_DIR := $(CHECKS_DIR)/proof
 PROOF_SECONDS ?= 600
 PROOF_MUTANTS = smoother_reset smoother_done power_clock_test scan_clamp_gate
@@ -289,18 +291,20 @@ prove-mutants:
 	if [ -n "$$failed" ]; then echo "prove-mutants: FAIL, not proved:$$failed"; exit 1; fi; \
 	echo "prove-mutants: PASS, all $(words $(PROOF_MUTANTS)) mutants equivalent at the ports"
 
-# A mutant that the testbench catches, and the test_mode mutant without its
-# interface rule, must both fail
+# A mutant that the testbench catches, the test_mode mutant without its
+# interface rule, and the unchanged design's smoother invariant on the
+# smoother_done mutant must all fail
 prove-mutants-fail:
 	@mkdir -p $(PROOF_DIR)/logs
-	@for case in abort_edge:abort_edge power_clock_test:power_clock_test_no_rule; do \
+	@for case in abort_edge:abort_edge power_clock_test:power_clock_test_no_rule smoother_done:smoother_done_invariant; do \
 	  mutant=$${case%%:*}; run=$${case##*:}; log=$(PROOF_DIR)/logs/$$run.log; \
-	  rule=; [ $$run = $$mutant ] || rule=none; \
-	  PROOF_RULE=$$rule PROOF_SECONDS=$(PROOF_SECONDS) $(PROOF_SCRIPT) $$mutant $(PROOF_CASES)/$$mutant.patch $(PROOF_DIR)/$$run \
-	    2>&1 | tee $$log; \
+	  rule=; [ $$run != power_clock_test_no_rule ] || rule=none; \
+	  invariant=; [ $$run != smoother_done_invariant ] || invariant=mutant; \
+	  PROOF_RULE=$$rule PROOF_INVARIANT=$$invariant PROOF_SECONDS=$(PROOF_SECONDS) \
+	    $(PROOF_SCRIPT) $$mutant $(PROOF_CASES)/$$mutant.patch $(PROOF_DIR)/$$run 2>&1 | tee $$log; \
 	  if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "prove-mutants-fail: the proof passed $$run"; exit 1; fi; \
-	  if ! grep -q "FAIL (not proved equivalent in" $$log; then \
+	  if ! grep -q -E "FAIL \((not proved equivalent|invariant .* not proved on the gate copy) in" $$log; then \
 	    echo "prove-mutants-fail: the proof of $$run stopped before its verdict, see $$log"; exit 1; \
 	  fi; \
-	  echo "prove-mutants-fail: $$run was not proved equivalent, as it must not be"; \
+	  echo "prove-mutants-fail: $$run was not proved, as it must not be"; \
 	done

@@ -52,10 +52,71 @@ else
   rule=
 fi
 
+# Prove the invariant that the proof rests on, if the mutant has one
+# The unchanged copy and the mutant each get their own form of it. With
+# PROOF_INVARIANT=mutant, the unchanged copy's form is checked on the mutant
+# instead, which must fail.
+checker=
+binding=
+unpaired=
+invariant_file=${patch_file%.patch}.invariant
+if [ -f "$invariant_file" ]; then
+  read -r invariant define < <(grep -v -e '^#' -e '^ *$' "$invariant_file")
+  checker=$script_dir/$invariant.v
+  binding=$script_dir/$invariant.il
+  [ -f "$checker" ] && [ -f "$binding" ] || fail "no checker or binding for $invariant"
+  if [ "${PROOF_INVARIANT:-}" = mutant ]; then
+    checks="gate:"
+  else
+    checks="gold: gate:-D$define"
+  fi
+  for check in $checks; do
+    side=${check%%:*}
+    defines=${check#*:}
+    form=unchanged
+    [ -n "$defines" ] && form=mutant
+    dir=$work/invariant_$side
+    mkdir -p "$dir"
+    echo "proof $name: proving $invariant ($form form) on the $side copy from reset, at most $limit s"
+    WORK=$dir DESIGN=$work/$side.il BINDING=$binding CHECKER=$checker DEFINES=$defines \
+      "$yosys" -q -l "$dir/model.log" -c "$script_dir/invariant.tcl" > /dev/null 2>&1 \
+      || fail "invariant model of the $side copy, see $dir/model.log"
+    cp "$script_dir/invariant.sby" "$dir/"
+    start=$(date +%s)
+    (cd "$dir" && timeout --signal=KILL "$limit" sby -f invariant.sby > sby.log 2>&1)
+    status=$?
+    seconds=$(( $(date +%s) - start ))
+    if [ $status -eq 137 ]; then
+      fail "$invariant undecided on the $side copy after $seconds s, the limit"
+    fi
+    if [ $status -eq 0 ] && grep -q "DONE (PASS" "$dir/sby.log"; then
+      echo "proof $name: $invariant holds on the $side copy ($seconds s)"
+    elif grep -q -E "DONE \((FAIL|UNKNOWN)" "$dir/sby.log" && grep -q "failed assertion" "$dir/sby.log"; then
+      grep -E "summary: +(engine_0 .* returned|failed assertion)" "$dir/sby.log" | sed "s/^.*summary: */proof $name: /"
+      fail "invariant $invariant not proved on the $side copy in $seconds s, see $dir/sby.log"
+    else
+      fail "the proof of $invariant on the $side copy stopped in $seconds s before its verdict, see $dir/sby.log"
+    fi
+  done
+  if [ "${PROOF_INVARIANT:-}" = mutant ]; then
+    echo "proof $name: PASS (the unchanged design's invariant holds on the mutant)"
+    exit 0
+  fi
+
+  # List the mutant's registers that stay unpaired
+  unpaired=${patch_file%.patch}.unpaired
+  if [ -f "$unpaired" ]; then
+    grep -v -e '^#' -e '^ *$' "$unpaired" | sed "s/^\([^:]*\): */proof $name: unpaired \1, because /"
+  else
+    unpaired=
+  fi
+fi
+
 # Prove under a hard time limit
 echo "proof $name: proving, at most $limit s"
 start=$(date +%s)
 RULE=$rule GOLD=$work/gold.il GATE=$work/gate.il SEQ=$seq PROOF_DIR=$work \
+CHECKER=$checker BINDING=$binding UNPAIRED=$unpaired \
   timeout --signal=KILL "$limit" "$yosys" -l "$work/proof.log" -c "$script_dir/equivalence.tcl" > /dev/null 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))

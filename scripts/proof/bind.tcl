@@ -1,0 +1,20 @@
+# Checker binding for the mutant proofs
+
+# Insert a cell text into the top module of an RTLIL file
+proc bind_checker {source binding target} {
+  set handle [open $source]
+  set text [read $handle]
+  close $handle
+  set handle [open $binding]
+  set cell [read $handle]
+  close $handle
+  regsub -all -line {^#.*$} $cell {} cell
+  set top [string first "\nmodule \\umbrine_rce\n" $text]
+  set end [string first "\nend\n" $text $top]
+  if {$top < 0 || $end < 0} {
+    error "no module umbrine_rce in $source"
+  }
+  set handle [open $target w]
+  puts -nonewline $handle "[string range $text 0 $end]$cell[string range $text [expr {$end + 1}] end]"
+  close $handle
+}

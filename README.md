@@ -164,16 +164,18 @@ Open:
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
   stuck at 0. Sign-off's bench rules allow no look inside the design, so
   `make prove-mutants` proves them equivalent to the RTL at the ports, one
-  proof at a time within 600 s (run proofs). The scan clamp gate
-  mutant is proved (5 s). The clock enable mutant is proved (22 s) under
-  the interface rule that power-up is complete before `test_mode` rises,
-  and without that rule its proof fails. The two smoother mutants are not
-  proved: each changes a register of its own, and the argument that no
-  port sees it needs invariants (the walking smoother ends before the next
-  frame's smoothing, both smoothers run in lock step) that are not proved.
-  `make prove-mutants` fails on these two, a listed miss.
-  `make prove-mutants-fail` shows that the proof fails on the caught
-  `abort_q` mutant and on the clock enable mutant without its rule.
+  proof at a time within 600 s (run proofs2, 150 s). Three are proved: the
+  scan clamp gate mutant (5 s), the clock enable mutant (17 s) under the
+  interface rule that power-up is complete before `test_mode` rises, and
+  the inverted `done` (48 s) under a smoother lock-step invariant that the
+  target first proves by k-induction on each copy from a domain reset. The
+  unreset smoother is not proved: its smoothers differ from the RTL's
+  until the next start, and the invariant that bounds the orphan pass
+  against the next frame (502 against 519 cycles) is not written.
+  `make prove-mutants` fails on it, a listed miss. `make
+  prove-mutants-fail` (107 s) sees the proof fail on the caught `abort_q`
+  mutant, on the clock enable mutant without its rule, and the RTL's
+  invariant fail on the `done` mutant.
 - The routed ECO allows four router sessions; clean-e90ddf2 used three.
   DRT-1231 stops on SE pins of untouched flip-flops are not understood.
 - The raw SHA-256 of the synthesized netlist follows the checkout's path
