@@ -723,3 +723,73 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit e90ddf2 <clean-e90ddf2.rst>`_
+   * - proofs
+     - 313c92a (mutant proofs)
+     - ``make prove-mutants``: scan clamp gate and clock enable (under the power-up rule) mutants proved equivalent at the ports, both smoother mutants not proved; ``prove-mutants-fail`` passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - proofs2
+     - af69d0b (mutant proofs)
+     - ``make prove-mutants`` in 150 s: three of four survivors proved, the inverted smoother ``done`` under a lock-step invariant proved by k-induction; the unreset smoother not proved (target fails); ``prove-mutants-fail`` passed in 107 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - proofs3
+     - af69d0b, scratch scripts
+     - the unreset smoother mutant with its smoothers unpaired and a two-copy smoother k-induction: undecided at 900 s; no file changed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - clean-ea7d6ec
+     - ea7d6ec
+     - one clean ``make signoff`` from an empty build folder, 174.2 minutes, exit 0: flow to the GDS in 129.8 minutes (routed ECO in two rounds, the second clearing the three pins over 310 ps, 0 markers), sign-off, own groups and hand-off views side by side in 44.4 minutes, all passed
+     - +9.1 (flow, func mode)
+     - 0
+     - +12.0 ps (func mode)
+     - 0 (global route)
+     - 0
+     - 16,494
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - signoff-11
+     - ea7d6ec (clean-ea7d6ec's final database)
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed; setup +8.8 ps, hold +12.0 ps, worst slew 304.5 ps at SS
+     - +8.8 (sign-off, SS)
+     - 0
+     - +12.0 ps (FF)
+     -
+     - 0
+     - 16,494
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - release-1.1
+     - ea7d6ec (clean-ea7d6ec's final database)
+     - ``signoff run --release`` after the make, 2,522 s: SIGNOFF PASS, 29 passed, nothing open; record 18 of 18
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - clock-report-ea7d6ec
+     - 080b685 (clock report), on clean-ea7d6ec's final database and SPEF
+     - the clock report in every mode and corner: 0 of 517 ``clk`` port registers outside 44.4 ps (worst +18.8 ps at SS), worst tree pin 55.2 ps at TT, ``aclk`` skew 82.4 ps at SS with its four spares and 6.6 ps without, the maximum at ``spare_aon_00_flop``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_

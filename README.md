@@ -10,69 +10,69 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-e90ddf2 (run clean-e90ddf2): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-ea7d6ec (run clean-ea7d6ec): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Releases
 
 | Version | Commit | Layout build | Sign-off run | Release-bars run | Record, with the views' checksums |
 |---|---|---|---|---|---|
 | 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 | release-1.0 | `runs/release-1.0.rst` |
+| 1.1 | ea7d6ec | clean-ea7d6ec | signoff-11 | release-1.1 | `runs/clean-ea7d6ec.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
-rebuild its layout, views and sign-off. Release 1.1 (spare cells, the
-tree-stage and tie-cell fixes, early timing views) is not declared: its
-build, clean-e90ddf2 of commit e90ddf2, failed sign-off on the slew of one
-net (below), so its release bars were not run.
+rebuild its layout, views and sign-off. Release 1.1 adds spare cells for
+metal-only changes, the tree-stage and tie-cell fixes, early timing views
+for hold at the chip level, and a routed ECO that repairs slew on its own
+route. Its synthesized netlist equals those of builds clean-698f630 and
+clean-e90ddf2 once the synthesis folder's name is masked.
 
 ## Targets and results
 
-The current layout is not signed off. One `make signoff` from a clean clone
-of commit e90ddf2 with an empty build folder (build clean-e90ddf2) ran from
-synthesis to the GDS, the whole sign-off and the project's own checks. Its
-`signoff run --record` (run signoff-10, every mode at every corner) gave
-SIGNOFF FAIL with 27 checks passed and one failed: two pins of one net over
-the slew limit at SS (338.0 ps against 320 ps), which the routed ECO's own
-route made (see Open). The own checks and the hand-off views passed. The
-figures below come from that make (record `runs/clean-e90ddf2.rst`). Since
-that build the routed ECO checks slew on its own route and repairs again
-(commit 132b73f), and the spare tables moved into the flow's settings
-without a change of result (5a2a91d); no clean build has run them. The
-last signed-off layout is clean-698f630's (signoff-9, 28 checks passed,
-record `runs/clean-698f630.rst`), which has no spare cells.
+The current layout is signed off. One `make signoff` from a clean clone of
+commit ea7d6ec with an empty build folder (build clean-ea7d6ec) ran from
+synthesis to the GDS, the whole sign-off, the project's own checks and the
+hand-off views. Its `signoff run --record` (run signoff-11, every mode at
+every corner) gave SIGNOFF PASS with 28 checks passed. The own checks and
+the hand-off views passed, and `signoff run --release` on the same layout
+(run release-1.1) passed the release bars. The figures below come from
+that make (record `runs/clean-ea7d6ec.rst`). Commits after ea7d6ec change
+the clock report's printout, the mutant proofs, documents and records, and
+none of the flow's or the RTL's files.
 
 Paths that touch `fakeram_256x128` are timed with its typical-only view and
 twice the cell derate (10%), and its power is what its Liberty and the
 macro power of the sign-off configuration state. Figures that rest on that
 model are marked as estimates (est.).
 
-| Target | Requirement | Measured on clean-e90ddf2 | Run |
+| Target | Requirement | Measured on clean-ea7d6ec | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +8.5 ps (`tap_tready` to `u_core/u_output/tap_tdata[103]`); output budgets +27.7 ps (`u_aon/dom_clamp_n` to `tap_tdata[100]`); paths through the SRAMs +73.1 ps (est.) | signoff-10 |
-| Hold at every corner | slack >= 0 | +11.9 ps at FF (`u_core/exponent_q[1][1]` to `u_core/u_output/tap_tuser[15]`), +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps at FF; paths into the SRAMs +12.1 ps at FF (est.) | signoff-10 |
-| Slew and capacitance | Liberty and SDC limits | **missed**: 2 pins over 320 ps at SS, on one net (`u_core/_6357_/B` 338.0 ps, `u_core/_6356_/Y` 334.2 ps); 0 at TT and FF; capacitance worst 12.99 fF against 23.04 fF | signoff-10 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,529 register clock pins over (worst 47.4 ps at TT); `clk` port registers within 18.8, 16.7 and 15.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-10 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-10 |
-| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-10 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807); the 1,300 spare cells are added after synthesis and do not count | signoff-10 |
-| SLVT share | at most 25% of cells | 20.7% after the routed ECO | clean-e90ddf2 |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,493 um2 with 147 um2 of spares | signoff-10 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.16%, VSS 1.16%, VDD_AON 0.71% (est.); own analysis under the workload: VDD_SW 2.35% (14.8 mV), VDD_AON 1.05%, VSS 2.47% (est.) | signoff-10, clean-e90ddf2 |
-| Power under the workload | recorded | 83.4 mW at TT over the overlap window, 31.1 mW of it the SRAMs (est.) | signoff-10 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-10 |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20, four survivors that change no port | signoff-10 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-10 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-10 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (52 always-on spares among the always-on cells), four-state power and reset simulations and scan shift (9 chains, 100 spare flip-flops set apart) pass, each failure case caught | signoff-10, clean-e90ddf2 |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-e90ddf2 |
-| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units, 1.0% of the 126,838 cells of the final netlist; `make check-spares` passes and catches both planted faults | clean-e90ddf2 |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,477 nets open) | clean-e90ddf2, signoff-10 |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-10 |
-| Hand-off views | read back within 10 ps of flat timing | 450 port checks within 2.6, 3.0 and 3.3 ps and 182 output hold checks within 2.6, 2.8 and 3.2 ps at SS, TT and FF; 13 of 13 planted faults caught | clean-e90ddf2 |
-| Clean `make signoff` | inside one working session | 2.8 hours in all (169.0 minutes): the flow 125.2 minutes to the GDS, then the sign-off, own checks and hand-off views 43.8 minutes side by side | clean-e90ddf2 |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +8.8 ps (`tap_tready` to `u_core/u_output/tap_tdata[103]`); output budgets +27.4 ps (`u_aon/dom_clamp_n` to `tap_tdata[100]`); paths through the SRAMs +73.1 ps (est.) | signoff-11 |
+| Hold at every corner | slack >= 0 | +12.0 ps at FF (`u_core/g_lane[1].u_butterfly/u_re_by_im/difference_q[4]` to the SI of `u_re_by_re/difference_q[5]`), +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps at FF; paths into the SRAMs +12.1 ps at FF (est.) | signoff-11 |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps at any corner, worst 304.5 ps at SS (`u_core/u_crossbar/_5140_/B1`); capacitance worst 12.99 fF against 23.04 fF | signoff-11 |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,529 register clock pins over (worst 47.4 ps at TT); `clk` port registers within 18.8, 16.7 and 15.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-11 |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-11 |
+| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-11 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807); the 1,300 spare cells are added after synthesis and do not count | signoff-11 |
+| SLVT share | at most 25% of cells | 20.7% after the routed ECO | clean-ea7d6ec |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,494 um2 with 147 um2 of spares | signoff-11 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.16%, VSS 1.16%, VDD_AON 0.71% (est.); own analysis under the workload: VDD_SW 2.35% (14.8 mV), VDD_AON 1.05%, VSS 2.47% (est.) | signoff-11, clean-ea7d6ec |
+| Power under the workload | recorded | 83.4 mW at TT over the overlap window, 31.1 mW of it the SRAMs (est.) | signoff-11 |
+| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-11 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; of the four survivors, three are proved equivalent at the ports by `make prove-mutants` (run proofs2) and one is not (see Open) | signoff-11 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-11 |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-11 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (52 always-on spares among the always-on cells), four-state power and reset simulations and scan shift (9 chains, 100 spare flip-flops set apart) pass, each failure case caught | signoff-11, clean-ea7d6ec |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-ea7d6ec |
+| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units, 1.0% of the 126,836 cells of the final netlist; `make check-spares` passes and catches both planted faults | clean-ea7d6ec |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,483 signal nets open) | clean-ea7d6ec, signoff-11 |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-11 |
+| Hand-off views | read back within 10 ps of flat timing | 450 port checks within 2.6, 3.0 and 3.3 ps and 182 output hold checks within 2.6, 2.8 and 3.2 ps at SS, TT and FF; 13 of 13 planted faults caught | clean-ea7d6ec |
+| Clean `make signoff` | inside one working session | 2.9 hours in all (174.2 minutes): the flow 129.8 minutes to the GDS, then the sign-off, own checks and hand-off views 44.4 minutes side by side | clean-ea7d6ec |
 
 ## What is closed and what is open
 
-The current layout is build clean-e90ddf2's (signoff-10), not signed off.
+The current layout is build clean-ea7d6ec's (signoff-11), signed off and
+released as 1.1.
 The RTL is frozen at commit b75b432, with four later changes whose reasons come
 from sign-off reports (see the plan, RTL freeze).
 
@@ -94,7 +94,7 @@ Closed:
   are dont_touch. `make check-spares` lists them and fails on a spare with
   a floating input or outside its region (both planted, both caught).
 - Tree-stage leftovers: the clock gate move removes a buffer that it leaves
-  without a load (`u_core/delaybuf_20_clk` in clean-e90ddf2), and the tree
+  without a load (`u_core/delaybuf_20_clk` in clean-e90ddf2 and clean-ea7d6ec), and the tree
   repair fails on any clock tree cell that drives nothing
   (`check-flow-faults` plants one). The routed sessions open through
   `late.tcl`, and the final stage reports func, shift and off mode, as
@@ -104,61 +104,53 @@ Closed:
   `test_mode`, which is held for a whole test.
 - The sign-off groups run as three makes with their own job slots; peak
   memory 16.7 GB for sign-off, 2.6 GB for the own checks and 6.3 GB for
-  the views, 25.6 GB together at most (clean-e90ddf2).
+  the views, 25.6 GB together at most (clean-e90ddf2; 16.2, 2.6 and 6.3 GB
+  in clean-ea7d6ec).
 - Timing views with early arcs: each corner has a late view and an early
   (`_min`) view whose output arcs come from the shortest paths, and
   `make handoff-check` compares output hold with flat timing within 10 ps
   (run views on clean-698f630's layout: from up to 165.0 ps optimistic to
-  within 3.2 ps; clean-e90ddf2: within 2.6, 2.8 and 3.2 ps at SS, TT and
+  within 3.2 ps; clean-ea7d6ec: within 2.6, 2.8 and 3.2 ps at SS, TT and
   FF, 13 planted faults caught).
 - The abort run of the bench holds the abort latency to the interface's
   four clk edges, which catches a former mutant survivor (run
   mutants-abort: 27 of 30 and 19 of 20).
 - Synthesis gives one netlist from any checkout, but for Yosys's `src`
-  attributes, which name the synthesis folder: clean-e90ddf2's netlist and
-  clean-698f630's are equal with that name masked. Each clean build's
+  attributes, which name the synthesis folder: the netlists of clean-ea7d6ec,
+  clean-e90ddf2 and clean-698f630 are equal with that name masked. Each clean build's
   record gives the netlist's SHA-256.
 - The routed ECO restarts in a new session when its router stops on
   DRT-1231 (a pin without access points), with that pin's net destroyed
-  from the start; clean-e90ddf2 needed two restarts and routed clean in its
-  third session.
+  from the start; clean-ea7d6ec needed two restarts in its first round and
+  routed clean in its third session.
+- Slew on the routed ECO's own route: each ECO round is extracted by a
+  check session, and while any signal pin is over 310 ps at SS another
+  round repairs and routes from that round's database. In clean-ea7d6ec
+  the first round left the three pins that failed signoff-10 (worst 338.0
+  ps); the second added six cells, rerouted 14 nets with 0 markers and
+  left none over 310 ps (worst 304.5 ps, as sign-off reads).
+- Spare flip-flops on the clock trees: the clock report prints each clock
+  without its spares. `aclk` reads 82.4 ps of skew at SS with its four
+  spares and 6.6 ps without (run clock-report-ea7d6ec). The spread is one
+  always-on spare, `spare_aon_00_flop`, placed by the clamps about 215 um
+  south of the controller and clocked at 573.3 ps through one repeater. A
+  spare carries no data path until an ECO uses it, so no timing check sees
+  this skew, and an ECO that wires that flip-flop must time it with its own
+  latency.
+- `make compare-timing` ran after signoff-11: in func and off mode every
+  listed endpoint of either tool is within 0.4 ps for setup and 0.1 ps for
+  hold. In shift mode 8 of sign-off's 20 worst hold endpoints are untimed
+  in the flow's OpenSTA session, since no clock edge passes a clock gate
+  whose SE input `test_mode` holds at 1; sign-off times them (worst +32.5
+  ps at SS).
 - CI from a clean clone with an empty home: 14.6 minutes at commit 9891da7
   (run ci-9891da7, beside a routed ECO session) and 14.0 minutes at 5a2a91d
   (run ci-5a2a91d), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
-  layout.
+  layout. Release 1.1 (release-1.1): SIGNOFF PASS with the release bars on
+  clean-ea7d6ec's layout.
 
 Open:
-- Slew at SS (signoff-10): net `u_core/_2691_`, an AO21x1 driving an OR2 79
-  um away, reads 338.0 ps at its load against 320 ps. On the detailed
-  route's wires, where the routed ECO measures and repairs, the same pin
-  read 200.6 ps; the ECO's own route took it over the limit, and nothing
-  measured slew after that route. The flow's final report shows it too.
-  The routed ECO now extracts each round's result and, while any signal
-  pin is over 310 ps, repairs and routes once more from that round's
-  database (`5_3_eco_check.tcl`, up to three rounds). Run by hand as the
-  second round on clean-e90ddf2's routed ECO database (run eco-round2), it
-  repaired the net (7 cells added or resized, 14 nets rerouted, 0 router
-  markers, no DRT-1231) and its check then read no signal pin over 310 ps
-  (worst 304.5 ps). The stage as a whole waits for a clean build. The
-  row left `signoff/pending` ahead of that build, since sign-off fails a
-  pending row over a passing check; until the build passes, the slew miss
-  is open here.
-- Release 1.1 is not declared, and its release bars were not run, until a
-  clean build of the fixed ECO passes sign-off.
-- `make compare-timing` did not run in clean-e90ddf2's make, since its
-  recipe follows a sign-off run that must pass. The flow's final timing of
-  each mode read setup +9.1 ps and hold +11.9 ps in func mode against
-  sign-off's +8.5 and +11.9 ps.
-- The `aclk` tree's skew read 82.4 ps at SS in clean-e90ddf2 (4.6 ps in
-  clean-698f630). The clock report now prints each clock without its spare
-  flip-flops (run clock-spares-e90ddf2, slow corner, func mode): the 96
-  controller and clamp registers lie within 6.6 ps (491.0 to 497.6 ps),
-  and the whole spread is one always-on spare, `spare_aon_00_flop`, placed
-  by the clamps about 215 um south of the controller and clocked at 573.3
-  ps through one repeater. A spare carries no data path until an ECO uses
-  it, so no timing check sees this skew. An ECO that wires that flip-flop
-  must time it with its own latency.
 - Four mutant survivors have no test: an unreset smoother after `rst_n`,
   the second smoother's inverted `done`, the controller's clock enable held
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
@@ -171,19 +163,27 @@ Open:
   target first proves by k-induction on each copy from a domain reset. The
   unreset smoother is not proved: its smoothers differ from the RTL's
   until the next start, and the invariant that bounds the orphan pass
-  against the next frame (502 against 519 cycles) is not written.
-  `make prove-mutants` fails on it, a listed miss. `make
+  against the next frame (502 against 519 cycles) is not written, and a
+  two-copy k-induction of the smoother did not finish in 900 s (run
+  proofs3). `make prove-mutants` fails on it, a listed miss. `make
   prove-mutants-fail` (107 s) sees the proof fail on the caught `abort_q`
   mutant, on the clock enable mutant without its rule, and the RTL's
   invariant fail on the `done` mutant.
-- The routed ECO allows four router sessions; clean-e90ddf2 used three.
+- The routed ECO allows four router sessions a round; clean-ea7d6ec used
+  three in its first round and one in its second.
   DRT-1231 stops on SE pins of untouched flip-flops are not understood.
 - The raw SHA-256 of the synthesized netlist follows the checkout's path
   through the `src` attributes; a checksum with the folder name masked is
   given in the record, not written by the build.
 - In clean-67c43ac the routed ECO put two delay cells at
   `u_core/sample_q[9]`, its second round reading -12.1 ps after the first;
-  why was not found. clean-698f630 and clean-e90ddf2 needed no delay cell.
+  why was not found. clean-698f630, clean-e90ddf2 and clean-ea7d6ec needed no
+  delay cell.
+- The routed ECO's check session (`5_3_eco_check.tcl`) walks every signal
+  pin with the same slew filter as `wire_slew_nets` in
+  `5_3_eco_cells.tcl`. One procedure could serve both; the change waits
+  for the next change to the flow, since only a routed ECO run can verify
+  it.
 - A spare that a later metal-only change uses will read as loaded or
   untied in `make check-spares` until the check is told of it. The check
   and the placement repair read one table of spares (`settings.tcl`, commit
@@ -252,8 +252,9 @@ the database before it changes. Synthesis runs on a copy of `rtl/` and
 `flow/` under `/tmp/umbrine_rce_synth_*` (removed afterwards) with an empty
 HOME, and writes the netlist's SHA-256 beside it (`1_synth.v.sha256`). With
 `JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14` on this 15-core machine, `make
-signoff` from an empty build took 169.0 minutes (run clean-e90ddf2), of which
-the detailed route and the routed ECO took 71 minutes.
+signoff` from an empty build took 174.2 minutes (run clean-ea7d6ec), of which
+the detailed route and the routed ECO, with its second round, took 86
+minutes.
 
 ## Hand-off views
 
@@ -264,7 +265,8 @@ size in KLayout, and the late and early Liberty port arcs against flat
 timing at each corner); `make handoff-fail` damages each view once and must
 see it caught.
 `build/handoff/manifest.txt` gives the size and SHA-256 of every view;
-those of release 1.0 are in `runs/release-1.0.rst`.
+those of release 1.0 are in `runs/release-1.0.rst` and those of release 1.1
+in `runs/clean-ea7d6ec.rst`.
 
 | View | File | Contents |
 |---|---|---|
