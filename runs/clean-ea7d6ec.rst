@@ -48,9 +48,9 @@ session routed with 0 markers. Its check session then read::
     flow: 3 signal pins over 310 ps at the slow corner, worst 338.0 ps
     flow: round 1 leaves 3 signal pins over the slew limit less the margin, so round 2 repairs them
 
-These are the pins that failed signoff-10. The second round added six
-cells in PD_SW, changed seven, rerouted 14 nets and routed in its first
-session with 0 markers::
+They include the two pins that failed signoff-10. The second round
+added six cells in PD_SW (seven cells added, resized or moved), rerouted 14
+nets and routed in its first session with 0 markers::
 
     flow: 0 signal pins over 310 ps at the slow corner, worst 304.5 ps
     flow: round 2 leaves no signal pin over the slew limit less the margin
