@@ -793,3 +793,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - ci-f8a4177
+     - f8a4177
+     - CI from a clean clone with an empty home, 10.8 minutes (647 s), passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_

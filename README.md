@@ -144,8 +144,9 @@ Closed:
   whose SE input `test_mode` holds at 1; sign-off times them (worst +32.5
   ps at SS).
 - CI from a clean clone with an empty home: 14.6 minutes at commit 9891da7
-  (run ci-9891da7, beside a routed ECO session) and 14.0 minutes at 5a2a91d
-  (run ci-5a2a91d), against the aim of 20.
+  (run ci-9891da7, beside a routed ECO session), 14.0 minutes at 5a2a91d
+  (run ci-5a2a91d) and 10.8 minutes at f8a4177 (run ci-f8a4177), against
+  the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout. Release 1.1 (release-1.1): SIGNOFF PASS with the release bars on
   clean-ea7d6ec's layout.
