@@ -81,17 +81,7 @@ if {$checker ne ""} {
 if {[info exists ::env(RULE)] && $::env(RULE) ne ""} {
   set made [file join $proof_dir equiv_made.il]
   yosys write_rtlil $made
-  set handle [open $made]
-  set text [read $handle]
-  close $handle
-  set handle [open $::env(RULE)]
-  set rule [read $handle]
-  close $handle
-  regsub -all -line {^#.*$} $rule {} rule
-  set end [string last "\nend" $text]
-  set handle [open $made w]
-  puts -nonewline $handle "[string range $text 0 $end]$rule[string range $text [expr {$end + 1}] end]"
-  close $handle
+  bind_checker $made $::env(RULE) $made equiv
   yosys design -reset
   yosys read_rtlil $made
   yosys hierarchy -top equiv
