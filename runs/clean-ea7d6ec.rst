@@ -297,6 +297,10 @@ mutant without its rule, and the RTL's form of the invariant fails on the
 proofs2-lead with the same verdicts. Run proofs3 tried the last mutant with
 its smoother registers unpaired and with a two-copy k-induction of the
 smoother (depth 32), which did not finish in 900 s. It changed no file.
+After the proof scripts were simplified (commit 16357a1, the interface
+rule spliced by the same procedure as the invariant), run proofs-review
+gave the same verdicts: ``prove-mutants`` failed only on the unreset
+smoother (131 s in all), and ``prove-mutants-fail`` passed (95 s).
 
 Times
 -----

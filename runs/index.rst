@@ -803,3 +803,23 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - proofs-review
+     - 16357a1 (mutant proofs)
+     - ``make prove-mutants`` and ``prove-mutants-fail`` after the rule splice was folded into ``bind_checker``: same verdicts as proofs2 (three proved, the unreset smoother not; every failure case fails)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - ci-16357a1
+     - 16357a1
+     - CI from a clean clone with an empty home, 9.7 minutes (580 s), passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_

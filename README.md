@@ -145,8 +145,8 @@ Closed:
   ps at SS).
 - CI from a clean clone with an empty home: 14.6 minutes at commit 9891da7
   (run ci-9891da7, beside a routed ECO session), 14.0 minutes at 5a2a91d
-  (run ci-5a2a91d) and 10.8 minutes at f8a4177 (run ci-f8a4177), against
-  the aim of 20.
+  (run ci-5a2a91d), 10.8 minutes at f8a4177 (run ci-f8a4177) and 9.7
+  minutes at 16357a1 (run ci-16357a1), against the aim of 20.
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout. Release 1.1 (release-1.1): SIGNOFF PASS with the release bars on
   clean-ea7d6ec's layout.
