@@ -50,32 +50,51 @@ check-upf-placed: global-place
 test:
 	$(MAKE) --no-print-directory -j 4 --output-sync=line test-rtl test-flow
 
-test-rtl: model-test bench toggle-coverage toggle-coverage-fail
+test-rtl: model-test bench toggle-coverage toggle-coverage-fail eco-test
 
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
-# full sign-off and the own checks on the final layout, side by side
+# Sign-off of release 1.1 and of the release 1.2 ECO, with the own checks
 # Sign-off writes its figures to runs/signoff.csv (--record). Each group is a
 # make of its own with its own job slots, so that a group's recipes never
 # wait for another's: sign-off on JOBS threads, the own checks on OWN_JOBS
 # slots and the IR maps and hand-off views on one, with HANDOFF_JOBS sessions
-# inside the hand-off. Each group's log goes to build/signoff/logs.
+# inside the hand-off. Memory decides what runs side by side. Release 1.1's
+# sign-off (16.7 GB at its peak) runs beside the ECO's synthesis and route
+# (23 GB), then its own checks and views (about 9 GB) beside the ECO's
+# sign-off, then the ECO's own checks and views. Each group's log goes to
+# build/signoff/logs, and memory.log samples the machine's used memory.
 SIGNOFF_ARGS ?= --record
 OWN_JOBS ?= 2
 SIGNOFF_LOGS = build/signoff/logs
 GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
+SIGNOFF_GROUP_run = signoff-run
+SIGNOFF_GROUP_own = -j $(OWN_JOBS) --output-sync=line signoff-own
+SIGNOFF_GROUP_views = signoff-views
+SIGNOFF_GROUP_eco_layout = eco-layout
+SIGNOFF_GROUP_eco_run = eco-signoff-run
+SIGNOFF_GROUP_eco_own = -j $(OWN_JOBS) --output-sync=line eco-signoff-own
+SIGNOFF_GROUP_eco_views = eco-signoff-views
+SIGNOFF_PHASES = "run eco_layout" "own views eco_run" "eco_own eco_views"
 signoff: final gds
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	$(GROUP_TIME) $(MAKE) --no-print-directory signoff-run > $(SIGNOFF_LOGS)/run.log 2>&1 & run=$$!; \
-	$(GROUP_TIME) $(MAKE) --no-print-directory -j $(OWN_JOBS) --output-sync=line signoff-own > $(SIGNOFF_LOGS)/own.log 2>&1 & own=$$!; \
-	$(GROUP_TIME) $(MAKE) --no-print-directory signoff-views > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
-	for group in run own views; do \
-	  eval "wait \$$$$group"; result=$$?; \
-	  if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
-	  else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
+	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
+	status=0; \
+	for phase in $(SIGNOFF_PHASES); do \
+	  pids=""; \
+	  for group in $$phase; do \
+	    eval "arguments=\$$SIGNOFF_GROUP_$$group"; \
+	    $(GROUP_TIME) $(MAKE) --no-print-directory $$arguments > $(SIGNOFF_LOGS)/$$group.log 2>&1 & pids="$$pids $$group:$$!"; \
+	  done; \
+	  for entry in $$pids; do \
+	    group=$${entry%%:*}; wait $${entry#*:}; result=$$?; \
+	    if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
+	    else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
+	  done; \
 	done; \
-	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff" $(SIGNOFF_LOGS)/*.log; \
+	kill $$sampler; \
+	echo "signoff: peak memory in use $$(sort -n -k2 $(SIGNOFF_LOGS)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
+	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff\|^eco" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
 signoff-run:
@@ -90,14 +109,16 @@ signoff-views: ir-final ir-final-fail
 
 # the flow's and sign-off's ten worst endpoints of each side, in each mode
 SIGNOFF_OUT ?= build/signoff/umbrine_rce
+COMPARE_FLOW ?= build/flow
 COMPARE_MODES = func shift off
 compare-timing:
 	@for mode in $(COMPARE_MODES); do \
-	  DATABASE=build/flow/db/6_final.odb SPEF=build/flow/db/6_final.spef SIGNOFF_MODE=$$mode SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$$mode \
-	    OUTPUT=$(SIGNOFF_OUT)/compare_timing_$$mode.tsv FLOW_BUILD=build/flow openroad -threads 4 -exit -no_init scripts/compare_timing.tcl || exit 1; \
+	  DATABASE=$(COMPARE_FLOW)/db/6_final.odb SPEF=$(COMPARE_FLOW)/db/6_final.spef SIGNOFF_MODE=$$mode SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$$mode \
+	    OUTPUT=$(SIGNOFF_OUT)/compare_timing_$$mode.tsv FLOW_BUILD=$(COMPARE_FLOW) openroad -threads 4 -exit -no_init scripts/compare_timing.tcl || exit 1; \
 	done
 
 include flow/flow.mk
+include eco/eco.mk
 include checks.mk
 include handoff.mk
 include ir.mk

@@ -75,7 +75,8 @@ $(CHECKS_DIR)/%/lists.done: $(CHECKS_DIR)/%/design.v $(CHECKS_DIR)/%/domains.txt
 # Icarus warns that it skips the conditional path delays of the kit's models,
 # which a zero-delay simulation does not use, so the compile log is shown only
 # when the compile fails.
-GATE_TB = $(CHECKS_ROOT)/tb/gate/rce_gate_tb.sv $(CHECKS_ROOT)/tb/gate/fakeram_256x128.sv
+GATE_TB_ROOT ?= $(CHECKS_ROOT)
+GATE_TB = $(GATE_TB_ROOT)/tb/gate/rce_gate_tb.sv $(GATE_TB_ROOT)/tb/gate/fakeram_256x128.sv
 GATE_MODELS = $(KIT_CELL_MODELS) $(KIT_CELL_DIR)/empty.v $(CHECKS_DIR)/cells/*.v
 
 $(CHECKS_DIR)/%/gate.vvp: $(CHECKS_DIR)/%/lists.done $(CHECKS_DIR)/cells/models.done $(GATE_TB)
@@ -218,7 +219,8 @@ check-upf-fail: $(abspath $(UPF_DATABASE))
 	fi
 
 # Pin map of the final layout for the integration notes
-PIN_MAP_DIR := $(abspath build/pin_map)
+PIN_MAP_BUILD ?= build/pin_map
+PIN_MAP_DIR := $(abspath $(PIN_MAP_BUILD))
 .PHONY: pin-map pin-map-fail
 
 pin-map: $(CHECKS_DB)
@@ -238,10 +240,12 @@ pin-map-fail: $(CHECKS_DB)
 # Spare cells of the final layout
 .PHONY: check-spares check-spares-fail
 SPARE_FAULTS = floating outside
+# The table of spares that an ECO uses, if the database is an ECO's
+USED_SPARES ?=
 
 check-spares: $(CHECKS_DIR)/final/design.odb
 	@mkdir -p $(CHECKS_DIR)/logs
-	cd $(CHECKS_ROOT) && set -o pipefail && DATABASE=$< $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(CHECKS_DIR)/logs/check_spares.log
+	cd $(CHECKS_ROOT) && set -o pipefail && DATABASE=$< USED_SPARES=$(USED_SPARES) $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(CHECKS_DIR)/logs/check_spares.log
 
 $(CHECKS_DIR)/spares/%.odb: $(CHECKS_DIR)/final/design.odb $(CHECKS_ROOT)/tests/cases/spare_faults.tcl
 	@mkdir -p $(dir $@)
@@ -256,7 +260,7 @@ check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault)
 	    outside) message="spare cells outside their domain's region" ;; \
 	  esac; \
 	  log=$(CHECKS_DIR)/logs/check_spares_fail_$$fault.log; \
-	  if DATABASE=$(CHECKS_DIR)/spares/$$fault.odb $(CHECKS_OPENROAD) scripts/check_spares.tcl > $$log 2>&1; then \
+	  if DATABASE=$(CHECKS_DIR)/spares/$$fault.odb USED_SPARES=$(USED_SPARES) $(CHECKS_OPENROAD) scripts/check_spares.tcl > $$log 2>&1; then \
 	    echo "check-spares-fail: the check passed the planted fault $$fault, see $$log"; exit 1; \
 	  fi; \
 	  if ! grep -q "check-spares: FAIL 1 $$message" $$log; then \

@@ -48,10 +48,12 @@ $(IR_DIR)/netlist.txt: ir-netlist-changed
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "ir: new netlist $(IR_NETLIST)"; fi
 
 # Netlist simulation of the testbench, with the window dump around it
-IR_SOURCES = tb/rce_stream_checker.sv tb/umbrine_rce_tb.sv scripts/ir_window.sv tb/gate/fakeram_256x128.sv
+# IR_BENCH_ROOT holds the testbench, which an ECO takes from its patched copy.
+IR_BENCH_ROOT ?= $(IR_ROOT)
+IR_SOURCES = $(IR_BENCH_ROOT)/tb/rce_stream_checker.sv $(IR_BENCH_ROOT)/tb/umbrine_rce_tb.sv $(IR_ROOT)/scripts/ir_window.sv $(IR_BENCH_ROOT)/tb/gate/fakeram_256x128.sv
 IR_SIM = $(IR_DIR)/sim/Vir_window
 
-$(IR_SIM): $(addprefix $(IR_ROOT)/,$(IR_SOURCES)) $(IR_DIR)/netlist.txt $(IR_DIR)/cells.v
+$(IR_SIM): $(IR_SOURCES) $(IR_DIR)/netlist.txt $(IR_DIR)/cells.v
 	@echo "ir: building the simulation of $(IR_NETLIST) (about 15 minutes)"
 	cd $(IR_ROOT) && $(IR_TIME) $(IR_VERILATOR) --binary --timing --trace --trace-depth 3 --top-module ir_window \
 	  --prefix Vir_window -o Vir_window -Mdir $(IR_DIR)/sim --build-jobs $(IR_THREADS) -Wno-fatal -Wno-lint -Wno-style \

@@ -179,3 +179,135 @@ fails.
        ``tap_tready``, and the two ``[[timing.port]]`` entries of the
        project's sign-off configuration, which the sign-off sdc and slack
        checks apply
+
+Release 1.2 metal ECO
+=====================
+
+The frame TLAST change of release 1.2 (the plan, Release 1.2 metal ECO) was
+checked the same way, first on the plan of the job and then by a reviewer
+who got only the interface change and the ECO plan. DR-16 to DR-20 were
+found in the plan of the job, DR-21 to DR-23 by that reviewer, and DR-24 to
+DR-27 while the mapping was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - A ``[frozen]`` table that freezes M1 fails on every rewired spare
+       pin, since every pin of the kit is on M1 and each new connection or
+       rerouted neighbour changes a V1 via.
+     - medium
+     - The ECO's sign-off configuration freezes M8, M9 and their vias
+       (V7, V8), and keeps ports, pins, pin order, outline, base layers and
+       clock tree.
+     - Sign-off check ``frozen`` of the ECO configuration
+   * - DR-17
+     - A read-write CONFIG[4] built as one flip-flop cannot work: the
+       controller has no ``w_data_q[4]`` (write data is applied a cycle after
+       its handshake) and no ``r_data_q[4]`` (read data is registered), and
+       release 1.1's ``[[allow]]`` lists name ``axil_wdata[4]`` as unread and
+       ``axil_rdata[4]`` as constant.
+     - high
+     - Three always-on flip-flops (write data, field, read data) with their
+       gates, counted against units 01 to 03 in the plan. The ECO
+       configuration drops both bits from its ``[[allow]]`` lists.
+     - ``eco/spares.tsv`` and the mapping script, which fails on a missing,
+       used or misplaced spare. Sign-off checks ``structure`` and ``equiv``
+       of the ECO configuration
+   * - DR-18
+     - A used spare flip-flop left off the scan chains fails the scan shift
+       simulation, which sets a spare apart only while it is tied and
+       unloaded.
+     - medium
+     - Each used flip-flop joins a chain of its domain ahead of a neighbour
+       on its own clock net, with that neighbour's scan enable.
+     - ``make sim-scan`` on the ECO's netlist (own checks of the ECO)
+   * - DR-19
+     - Release 1.1's testbench checks CONFIG's reserved bits and the old ID,
+       so every run fails on the patched RTL (ten on the ID alone, and
+       ``registers`` also on 16 CONFIG read-backs).
+     - medium
+     - The patch changes the bench's ID value and the CONFIG field test's
+       defined bits (writes 0xFFFF_FFE0 and checks bits 4 to 0), and the
+       netlist testbench's ID value. The run record lists each change.
+     - Bench of the ECO configuration (12 runs), its gate simulation, and
+       the own netlist testbench on the ECO's netlist
+   * - DR-20
+     - The base sign-off, the own checks and the views beside the ECO's
+       route exceed the machine's memory (16.7 GB, about 9 GB and 23 to
+       26 GB of 47 GB).
+     - medium
+     - ``make signoff`` runs in three phases: release 1.1's sign-off beside
+       the ECO's synthesis and route, then release 1.1's own checks and
+       views beside the ECO's sign-off, then the ECO's own checks and views.
+       A sampler logs the memory in use.
+     - The record of the ECO build in ``runs/``
+   * - DR-21
+     - The new input path from ``axil_wdata[4]`` through the AOI22, inverter
+       and NAND2 into ``w_data_q[4]`` misses hold by 36.7 ps at the fast
+       corner. The other write data bits reach their registers through a
+       hold buffer.
+     - high
+     - The port reaches the AOI22 through three spare BUFx2 and two spare
+       NOR2 wired as inverters, +21.0 ps on placement estimates.
+     - Sign-off hold of the ECO configuration at every corner
+   * - DR-22
+     - The scan splices are outside the equivalence check, which compares
+       functional mode only. Each splice adds one bit and one inversion to a
+       chain.
+     - medium
+     - The scan shift simulation runs on the ECO's netlist, and the
+       integration guide gives the new chain lengths.
+     - ``make sim-scan`` on the ECO's netlist
+   * - DR-23
+     - The latch enable ``u_core/_2929_`` (an AOI21x1 with nine loads) would
+       drive two more loads 48 to 51 um away at ``crossbar_04``, taking its
+       slew from 101 ps to 151 ps before the new wire.
+     - low
+     - The enable's two new loads are spares of ``ingress_09``, 12 um away,
+       which make the load and hold selects for ``crossbar_04``.
+     - Sign-off slew check of the ECO configuration
+   * - DR-24
+     - The spare flip-flops take the clock of the nearest register of their
+       group, and the nearest ones to the frame tracker (``ingress_08`` and
+       ``ingress_09``) sit on clocks gated by the ingress units, so a
+       register built there would load only while its ingress unit works.
+     - high
+     - ``frame_tlast_q`` is built at ``crossbar_04``, the nearest spare
+       flip-flop on an ungated ``dom_clk`` leaf.
+     - Sign-off ``equiv`` (clocks) of the ECO configuration
+   * - DR-25
+     - With ``frame_tlast_q`` latched under the same enable as the seven
+       configuration registers, synthesis puts the eight behind a new clock
+       gate, which the layout does not have.
+     - medium
+     - ``frame_tlast_q`` is cleared by the core reset, so that its enable
+       differs and no clock gate is inferred.
+     - Synthesis of the patched RTL (58 clock gates, as in release 1.1)
+   * - DR-26
+     - Synthesis maps unchanged modules differently once any module
+       changes. All 16 twiddle multipliers came out with other cells, and
+       the equivalence check left 23 to 46 of their product registers
+       undecided.
+     - high
+     - The netlist that the ECO is compared with takes the changed RTL
+       files' modules from the patched synthesis and every other module from
+       release 1.1's synthesis (``eco/merge_synth.py``).
+     - Sign-off ``equiv`` of the ECO configuration
+   * - DR-27
+     - The equivalence check pairs registers by name, and the spare
+       flip-flop that implements ``frame_tlast_q`` keeps its own name, which
+       left it and 154 registers of the frame logic unproved. Renaming the
+       spare counts as a cell removed and one added.
+     - medium
+     - The compared netlist names ``frame_tlast_q`` after the spare, and the
+       spare stores the true value as synthesis does. The RTL comparison
+       lists the register under ``[[retimed]]``, so what it feeds rests on
+       random cycles there.
+     - Sign-off ``equiv`` and ``rtl`` of the ECO configuration

@@ -10,9 +10,11 @@ manager switches its datapath supply through a four-phase handshake on the same
 clock. ``aclk`` is ``clk`` divided by two, with its rising edges on alternate
 rising edges of ``clk``. Both resets are synchronous and active low.
 
-This document gives what you see at the ports and registers. The arithmetic
-that produces the taps, and the derivation of the figures quoted here, are in
-the plan (umbrine_rce channel estimator), and the reference model in ``model/``
+This document gives what you see at the ports and registers of release 1.2.
+Releases 1.0 and 1.1 differ from it only in the ID value and in lacking the
+CONFIG.FRAME_TLAST field (see `Registers`_). The arithmetic that produces the
+taps, and the derivation of the figures quoted here, are in the plan
+(umbrine_rce channel estimator), and the reference model in ``model/``
 reproduces every tap bit for bit.
 
 Ports
@@ -84,7 +86,7 @@ powered down.
      - 1
      - clk
      -
-     - Bin 255 of every LTF symbol
+     - Bin 255 of every LTF symbol, or of the last one only
    * - ``tone_tuser``
      - in
      - 1
@@ -253,7 +255,8 @@ After power-on, hold both resets low together with ``pwr_req`` low. The block
 then powers its datapath up by itself and drops ``pwr_ack`` (see `Power
 handshake`_). To run estimates:
 
-1. Write CONFIG with the number of space-time streams and the window.
+1. Write CONFIG with the number of space-time streams, the window and the
+   ``tone_tlast`` rule that your FFT follows.
 2. Write IRQ_ENABLE as you need, and set CTRL.ENABLE.
 3. Send the LTF symbols of a sounding frame on the tone stream, starting with a
    frame mark.
@@ -288,7 +291,9 @@ Frame rules:
   CONFIG.STREAMS field (see `Registers`_).
 * ``tone_tuser[0]`` is 1 on bin 0 of the first symbol (the frame mark) and is
   looked at only while the block waits for a mark.
-* ``tone_tlast`` is 1 on bin 255 of every symbol and 0 on every other beat.
+* ``tone_tlast`` marks bin 255, either of every symbol (CONFIG.FRAME_TLAST = 0)
+  or of the last symbol of the frame only (CONFIG.FRAME_TLAST = 1). It is 0 on
+  every other beat. With N_LTF = 1 both settings give the same rule.
 * After a reset, a power-up, an abort, a frame error or the end of an estimate,
   the block accepts and discards beats until a beat with the mark arrives while
   CTRL.ENABLE is 1. That beat is bin 0 of the new frame. The configuration is
@@ -298,9 +303,10 @@ Frame rules:
   as you like.
 * After the last beat of the last symbol, ``tone_tready`` stays low until the
   estimate has ended (last tap accepted, or aborted).
-* A ``tone_tlast`` on any bin other than 255, or a missing one on bin 255, is a
-  frame error. The block raises the FRAME_ERROR event, discards the frame,
-  sends no taps for it and waits for the next mark. STATUS.ABORTED is not set.
+* A ``tone_tlast`` on any other beat of the frame, or a missing one on a beat
+  where the rule expects it, is a frame error. The block raises the
+  FRAME_ERROR event, discards the frame, sends no taps for it and waits for the
+  next mark. STATUS.ABORTED is not set.
 
 Tap stream
 ==========
@@ -365,8 +371,8 @@ outside a register's fields read as 0, and every response is OKAY.
    * - 0x00
      - ID
      - RO
-     - 0x5243_4501
-     - Block identification
+     - see below
+     - Block identification and release
    * - 0x04
      - CTRL
      - RW
@@ -376,7 +382,7 @@ outside a register's fields read as 0, and every response is OKAY.
      - CONFIG
      - RW
      - 0x0000_000B
-     - Streams and window
+     - Streams, window and ``tone_tlast`` rule
    * - 0x0C
      - STATUS
      - RO
@@ -392,6 +398,23 @@ outside a register's fields read as 0, and every response is OKAY.
      - RW1C
      - 0x0000_0000
      - Interrupt events
+
+.. list-table:: ID (0x00)
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Release
+     - Value
+     - CONFIG.FRAME_TLAST
+   * - 1.0, 1.1
+     - 0x5243_4501
+     - Not present. CONFIG[4] is reserved, reads 0 and ignores writes.
+   * - 1.2
+     - 0x5243_4502
+     - Present
+
+Read ID before you set FRAME_TLAST, because releases 1.0 and 1.1 ignore the
+bit and keep the per-symbol rule.
 
 .. list-table:: CTRL (0x04)
    :header-rows: 1
@@ -424,7 +447,11 @@ outside a register's fields read as 0, and every response is OKAY.
    * - [3:2]
      - WINDOW
      - 0 bypass, 1 three-tone, 2 and 3 five-tone
-   * - [31:4]
+   * - [4]
+     - FRAME_TLAST
+     - 0 for ``tone_tlast`` on bin 255 of every LTF symbol, 1 for
+       ``tone_tlast`` on bin 255 of the last LTF symbol only
+   * - [31:5]
      -
      - Reserved, read 0
 

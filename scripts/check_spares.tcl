@@ -91,6 +91,30 @@ foreach {group prefix domain pattern units} $spare_groups {
     }
   }
 }
+# Read the table of spares that an ECO uses
+# A used spare keeps its place, domain, supply, clock and dont_touch, and
+# instead of ties it must have every input driven by logic and its output
+# loaded.
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  if {![file exists $::env(USED_SPARES)]} {
+    stop "no table of used spares $::env(USED_SPARES)"
+  }
+  set channel [open $::env(USED_SPARES)]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      stop "table of used spares: not five fields in '$line'"
+    }
+    dict set used [lindex $fields 0] [lindex $fields 3]
+  }
+  close $channel
+  puts "check-spares: [dict size $used] spares used by $::env(USED_SPARES)"
+}
+
 set spares {}
 set spare_set [dict create]
 set found [dict create]
@@ -260,6 +284,9 @@ set own_tie 0
 set tied_inputs 0
 foreach spare $spares {
   lassign $spare inst name group domain cell unit_name
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || ($cell eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
       continue
@@ -287,6 +314,54 @@ if {[llength $untied]} {
   miss "[llength $untied] spare inputs not tied in their domain" $untied
 } else {
   pass "all $tied_inputs spare inputs are tied by tie cells of their domain, $own_tie of them by their unit's own"
+}
+
+# Check the used spares
+# Every input is driven by a cell that is not a tie cell, and the output has a load.
+set used_faults {}
+set spare_names [dict create]
+foreach spare $spares {
+  dict set spare_names [lindex $spare 1] 1
+}
+dict for {name function} $used {
+  if {![dict exists $spare_names $name]} {
+    lappend used_faults "$name is not a spare of $database_name"
+  }
+}
+foreach spare $spares {
+  lassign $spare inst name group domain cell unit_name
+  if {![dict exists $used $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin "$name/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL"} {
+        lappend used_faults "$pin is floating"
+      } elseif {[tie_driver $net] ne "NULL"} {
+        lappend used_faults "$pin is still tied"
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      set loads 0
+      if {$net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {!$loads} {
+        lappend used_faults "$pin drives nothing"
+      }
+    }
+  }
+}
+if {[llength $used_faults]} {
+  miss "[llength $used_faults] faults on the used spares" $used_faults
+} elseif {[dict size $used]} {
+  pass "all [dict size $used] used spares are wired, with every input driven and every output loaded"
 }
 
 # Check the flip-flop clocks
@@ -331,6 +406,9 @@ if {[llength $clock_faults]} {
 set loaded {}
 foreach spare $spares {
   lassign $spare inst name group domain cell
+  if {[dict exists $used $name]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue

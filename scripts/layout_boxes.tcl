@@ -15,6 +15,18 @@ foreach box [$region getBoundaries] {
   puts $channel "region [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
 }
 
+# Read the spares and nets of an ECO, if the database is an ECO's
+set used [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set table [open $::env(USED_SPARES)]
+  foreach line [split [read $table] "\n"] {
+    if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+      dict set used [lindex [split $line "\t"] 0] 1
+    }
+  }
+  close $table
+}
+
 # Write one box per instance, tagged by its kind
 # Spare cells, clamps and the controller are told apart by their names. Buffers that repair put under a clamp's name are not clamps.
 set counts [dict create]
@@ -25,6 +37,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[string match "TAPCELL*" [$master getName]] || [string match "FILLER*" [$master getName]]} {
     continue
+  } elseif {[dict exists $used $name]} {
+    set kind used
   } elseif {[regexp {(^|/)spare_} $name]} {
     set kind spare
   } elseif {[regexp {^u_clamp_\w+/.*u_and$} $name]} {
@@ -39,6 +53,36 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   dict incr counts $kind
+}
+
+# Write the wire segments of the nets that an ECO routed
+if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
+  set list [open $::env(ECO_NETS)]
+  set decoder [odb::dbWireDecoder]
+  foreach name [split [string trim [read $list]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "layout_boxes: no routed net $name"
+    }
+    $decoder begin [$net getWire]
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {[llength $last] && $last ne $point} {
+          puts $channel "wire {*}$last {*}$point"
+          dict incr counts wire
+        }
+        set last $point
+      }
+    }
+  }
+  close $list
 }
 
 # Write the pins of the tap bus and the power handshake

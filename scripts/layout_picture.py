@@ -12,6 +12,8 @@ boxes_file, png_file = sys.argv[1], sys.argv[2]
 # cell is smaller than a pixel at this scale.
 styles = {
     "pin": ("#d50000", 3, "tap and pwr pins"),
+    "wire": ("#00c853", 2, "wires of the ECO"),
+    "used": ("#000000", 4, "spares used by the ECO"),
     "spare": ("#ffd600", 3, "spare cells"),
     "clamp": ("#00b8d4", 3, "clamps"),
     "controller": ("#7b1fa2", 2, "controller (u_aon)"),
@@ -22,7 +24,7 @@ styles = {
     "frame": ("#616161", 1, None),
     "die": ("#000000", 0, None),
 }
-legend_order = ["macro", "cell", "aon", "controller", "clamp", "spare", "region", "pin"]
+legend_order = ["macro", "cell", "aon", "controller", "clamp", "spare", "used", "wire", "region", "pin"]
 um = 1000
 text_size = 5 * um
 
@@ -57,6 +59,7 @@ def label(string, x, y, centre=False):
 
 print(f"layout_picture: reading {boxes_file}")
 pins = {}
+drawn = set()
 with open(boxes_file) as boxes:
     for line in boxes:
         kind, x1, y1, x2, y2, *name = line.split()
@@ -69,7 +72,11 @@ with open(boxes_file) as boxes:
             outline(kind, box, 600)
         elif kind == "pin":
             pins[name[0]] = box
+        elif kind == "wire":
+            top.shapes(layers[kind]).insert(db.Path([db.Point(int(x1), int(y1)), db.Point(int(x2), int(y2))], 600))
+            drawn.add(kind)
         else:
+            drawn.add(kind)
             top.shapes(layers[kind]).insert(box)
 tap_boxes = [box for name, box in pins.items() if name.startswith("tap_")]
 power_boxes = [box for name, box in pins.items() if name.startswith("pwr_")]
@@ -131,6 +138,8 @@ legend_x = panel_left
 legend_y = tap_top - round(taps.height() * factor) - 20 * um
 swatch = 5 * um
 for kind in legend_order:
+    if kind in ("used", "wire") and kind not in drawn:
+        continue
     square = db.Box(legend_x, legend_y, legend_x + swatch, legend_y + swatch)
     if kind == "region":
         outline(kind, square, 600)

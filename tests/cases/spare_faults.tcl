@@ -37,13 +37,13 @@ switch $fault {
   }
   outside {
     # Move an always-on NOR2 5 um west of the always-on region
-    set inst [spare spare_aon_02_nor_1]
+    set inst [spare spare_aon_00_nor_1]
     set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
     lassign [$inst getLocation] x y
     $inst setDoNotTouch 0
     $inst setLocation [expr {$aon_x1 - round(5.0 * [$block getDbUnitsPerMicron])}] $y
     $inst setDoNotTouch 1
-    puts "spare_faults: spare_aon_02_nor_1 moved to the switched side of the region edge"
+    puts "spare_faults: spare_aon_00_nor_1 moved to the switched side of the region edge"
   }
   default {
     puts "spare_faults: unknown fault $fault"
