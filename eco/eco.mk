@@ -90,7 +90,15 @@ $(ECO_DB)/6_final.gds: $(ECO_DB)/6_final.odb $(PROJECT_ROOT)/scripts/merge_gds.p
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
 	  --allow-empty fakeram_256x128 --output $@ 2>&1 | tee $(ECO_FLOW)/logs/6_final_gds.log
 
-eco-layout: $(ECO_DB)/1_synth.v $(ECO_DB)/6_final.gds
+# Masks that the ECO changes, against release 1.1's GDS
+$(ECO_FLOW)/reports/masks.txt: $(DB)/6_final.gds $(ECO_DB)/6_final.gds $(PROJECT_ROOT)/eco/compare_masks.py
+	cd $(PROJECT_ROOT) && $${PYTHON_EXE:-python3} eco/compare_masks.py --before $(DB)/6_final.gds --after $(ECO_DB)/6_final.gds \
+	  --top umbrine_rce --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@.tmp > $(ECO_FLOW)/logs/compare_masks.log 2>&1 \
+	  || { tail -5 $(ECO_FLOW)/logs/compare_masks.log; exit 1; }
+	mv $@.tmp $@
+	@cat $@
+
+eco-layout: $(ECO_DB)/1_synth.v $(ECO_DB)/6_final.gds $(ECO_FLOW)/reports/masks.txt
 
 # Testbench, coverage and mutants of the patched RTL
 eco-bench: $(ECO_SRC)/design.json
