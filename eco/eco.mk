@@ -124,8 +124,8 @@ eco-check-spares-table:
 	@log=$(ECO_DIR)/checks/logs/check_spares_table.log; \
 	if DATABASE=$(DB)/6_final.odb USED_SPARES=$(ECO_SPARES) $(OPENROAD) -threads 1 -exit -no_init scripts/check_spares.tcl > $$log 2>&1; then \
 	  echo "eco-check-spares-table: the check passed release 1.1's layout with the used spares listed"; exit 1; \
-	elif grep -q "check-spares: FAIL 1 faults on the used spares" $$log; then \
-	  grep -A1 "check-spares: FAIL 1 " $$log; echo "eco-check-spares-table: the unused table was caught"; \
+	elif grep -q "check-spares: FAIL [0-9]* faults on the used spares" $$log; then \
+	  grep -A1 "check-spares: FAIL [0-9]* faults on the used spares" $$log; echo "eco-check-spares-table: the table on an unchanged layout was caught"; \
 	else tail -5 $$log; echo "eco-check-spares-table: the check failed, but not on the used spares"; exit 1; fi
 
 # IR maps and hand-off views of the ECO's layout

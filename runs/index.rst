@@ -823,3 +823,43 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Clean build of commit ea7d6ec <clean-ea7d6ec.rst>`_
+   * - eco1-653a25f
+     - 653a25f, on clean-ea7d6ec's final database
+     - ``make eco-layout``: 42 spares wired, 77 nets touched, ECO route with 0 markers in one session (936.8 s, 24.9 GB); flow setup +9.1 ps, hold +12.0 ps
+     - +9.1
+     - 0
+     - +12.0 ps (func mode)
+     -
+     - 0
+     -
+     - `Release 1.2 ECO of commit 653a25f <eco1-653a25f.rst>`_
+   * - eco-signoff-653a25f
+     - 653a25f (eco1-653a25f's final database)
+     - ``signoff run`` of the ECO configuration: SIGNOFF PASS, 29 passed, frozen 10 of 10, no cell added, removed, moved or resized, 243 nets rerouted; setup +8.8 ps, hold +12.0 ps, slew 304.5 ps
+     - +8.8 (sign-off, SS)
+     - 0
+     - +12.0 ps (FF)
+     -
+     - 0
+     -
+     - `Release 1.2 ECO of commit 653a25f <eco1-653a25f.rst>`_
+   * - release-eco1-653a25f
+     - 653a25f (eco1-653a25f's final database)
+     - ``signoff run --release`` on the ECO configuration: SIGNOFF PASS, 30 passed, 2,810 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 ECO of commit 653a25f <eco1-653a25f.rst>`_
+   * - ci-819e1ab
+     - 819e1ab
+     - CI from a clean clone with an empty home, 11.9 minutes (712 s), passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 ECO of commit 653a25f <eco1-653a25f.rst>`_

@@ -15,3 +15,19 @@ umbrine_rce,setup_slack_ns,0.008781
 umbrine_rce,synth_cells,114734
 umbrine_rce,timed_endpoints,78425
 umbrine_rce,wire_length_um,852339
+umbrine_rce_eco1,bench_cycles,10911
+umbrine_rce_eco1,bench_latency_cycles,10911
+umbrine_rce_eco1,bench_overlap_end_ns,7421
+umbrine_rce_eco1,bench_overlap_start_ns,6510
+umbrine_rce_eco1,cell_area_um2,16493.7
+umbrine_rce_eco1,core_area_um2,50681.3
+umbrine_rce_eco1,die_area_um2,51312.9
+umbrine_rce_eco1,excepted_endpoints,0
+umbrine_rce_eco1,exceptions,5
+umbrine_rce_eco1,hold_slack_ns,0.012041
+umbrine_rce_eco1,period_ns,0.8889
+umbrine_rce_eco1,power_mw,83.4303
+umbrine_rce_eco1,setup_slack_ns,0.008794
+umbrine_rce_eco1,synth_cells,114769
+umbrine_rce_eco1,timed_endpoints,78452
+umbrine_rce_eco1,wire_length_um,853237

@@ -61,8 +61,15 @@ if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
   set decoder [odb::dbWireDecoder]
   foreach name [split [string trim [read $list]] "\n"] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "layout_boxes: no routed net $name"
+    if {$net eq "NULL"} {
+      error "layout_boxes: no net $name"
+    }
+    # A net left with one pin, such as a tie that lost its load, has no wire
+    if {[$net getWire] eq "NULL"} {
+      if {[$net getITermCount] + [$net getBTermCount] >= 2} {
+        error "layout_boxes: net $name is not routed"
+      }
+      continue
     }
     $decoder begin [$net getWire]
     set last {}
@@ -75,7 +82,7 @@ if {[info exists ::env(ECO_NETS)] && $::env(ECO_NETS) ne ""} {
       } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
         set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
         if {[llength $last] && $last ne $point} {
-          puts $channel "wire {*}$last {*}$point"
+          puts $channel "wire [join $last] [join $point]"
           dict incr counts wire
         }
         set last $point
