@@ -50,20 +50,18 @@ check-upf-placed: global-place
 test:
 	$(MAKE) --no-print-directory -j 4 --output-sync=line test-rtl test-flow
 
-test-rtl: model-test bench toggle-coverage toggle-coverage-fail eco-test
+test-rtl: model-test bench toggle-coverage toggle-coverage-fail
 
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
-# Sign-off of release 1.1 and of the release 1.2 ECO, with the own checks
+# Sign-off and the own checks
 # Sign-off writes its figures to runs/signoff.csv (--record). Each group is a
 # make of its own with its own job slots, so that a group's recipes never
 # wait for another's: sign-off on JOBS threads, the own checks on OWN_JOBS
 # slots and the IR maps and hand-off views on one, with HANDOFF_JOBS sessions
-# inside the hand-off. Memory decides what runs side by side. Release 1.1's
-# sign-off (16.7 GB at its peak) runs beside the ECO's synthesis and route
-# (23 GB), then its own checks and views (about 9 GB) beside the ECO's
-# sign-off, then the ECO's own checks and views. Each group's log goes to
-# build/signoff/logs, and memory.log samples the machine's used memory.
+# inside the hand-off. The three groups run side by side (peaks of about 17,
+# 3 and 7 GB). Each group's log goes to build/signoff/logs, and memory.log
+# samples the machine's used memory.
 SIGNOFF_ARGS ?= --record
 OWN_JOBS ?= 2
 SIGNOFF_LOGS = build/signoff/logs
@@ -71,11 +69,7 @@ GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
 SIGNOFF_GROUP_run = signoff-run
 SIGNOFF_GROUP_own = -j $(OWN_JOBS) --output-sync=line signoff-own
 SIGNOFF_GROUP_views = signoff-views
-SIGNOFF_GROUP_eco_layout = eco-layout
-SIGNOFF_GROUP_eco_run = eco-signoff-run
-SIGNOFF_GROUP_eco_own = -j $(OWN_JOBS) --output-sync=line eco-signoff-own
-SIGNOFF_GROUP_eco_views = eco-signoff-views
-SIGNOFF_PHASES = "run eco_layout" "own views eco_run" "eco_own eco_views"
+SIGNOFF_PHASES = "run own views"
 signoff: final gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
@@ -94,7 +88,7 @@ signoff: final gds
 	done; \
 	kill $$sampler; \
 	echo "signoff: peak memory in use $$(sort -n -k2 $(SIGNOFF_LOGS)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
-	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff\|^eco" $(SIGNOFF_LOGS)/*.log; \
+	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff" $(SIGNOFF_LOGS)/*.log; \
 	exit $$status
 
 signoff-run:
@@ -118,7 +112,6 @@ compare-timing:
 	done
 
 include flow/flow.mk
-include eco/eco.mk
 include checks.mk
 include handoff.mk
 include ir.mk

@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=min_resets",
       "+test=frame_errors",
-      "+test=abort"
+      "+test=abort",
+      "+test=frame_tlast"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,9 @@
 # Release 1.2: the frame TLAST ECO on release 1.1's layout
 #
+# The Makefile no longer includes this file: the frame TLAST change is in the
+# RTL, and the ECO, its patch and its sign-off configuration run at commit
+# 819e1ab, whose Makefile includes it.
+#
 # Release 1.1's RTL, testbench, constraints and flow stay as they are. The
 # change to the RTL and the testbench is a patch, applied to a copy under
 # ECO_BUILD; that copy is synthesized by the flow's own synthesis, and the

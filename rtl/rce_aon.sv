@@ -33,6 +33,7 @@ module rce_aon #(
   output logic        cfg_enable,
   output logic [1:0]  cfg_streams,
   output logic [1:0]  cfg_window,
+  output logic        cfg_frame_tlast,
   output logic        abort_req,
   output logic        stop_req,
 
@@ -56,7 +57,7 @@ module rce_aon #(
   localparam logic [5:0] REG_IRQ_ENABLE = 6'h04;
   localparam logic [5:0] REG_IRQ_STATUS = 6'h05;
 
-  localparam logic [31:0] ID_VALUE = 32'h5243_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4502;
   localparam logic [3:0] LANE_GROUPS = 4'(LANES / 2);
 
   // Power sequencer states
@@ -104,7 +105,7 @@ module rce_aon #(
   logic [5:0] aw_index_q;
   logic       w_ready_q;
   logic       w_held_q;
-  logic [3:0] w_data_q;
+  logic [4:0] w_data_q;
   logic       w_strobe_q;
   logic       b_valid_q;
 
@@ -144,7 +145,7 @@ module rce_aon #(
         aw_index_q <= axil_awaddr[7:2];
       end
       if (w_handshake) begin
-        w_data_q <= axil_wdata[3:0];
+        w_data_q <= axil_wdata[4:0];
         w_strobe_q <= axil_wstrb[0];
       end
     end
@@ -169,6 +170,7 @@ module rce_aon #(
   logic        abort_req_q;
   logic [1:0]  config_streams_q;
   logic [1:0]  config_window_q;
+  logic        config_frame_tlast_q;
   logic [2:0]  irq_enable_q;
   logic [2:0]  irq_status_q;
   logic        aborted_q;
@@ -193,6 +195,7 @@ module rce_aon #(
       abort_req_q <= 1'b0;
       config_streams_q <= 2'd3;
       config_window_q <= 2'd2;
+      config_frame_tlast_q <= 1'b0;
       irq_enable_q <= 3'b000;
       irq_status_q <= 3'b000;
       irq_q <= 1'b0;
@@ -204,6 +207,7 @@ module rce_aon #(
       if (write_config) begin
         config_streams_q <= w_data_q[1:0];
         config_window_q <= w_data_q[3:2];
+        config_frame_tlast_q <= w_data_q[4];
       end
       irq_enable_q <= irq_enable_next;
       irq_status_q <= irq_status_next;
@@ -249,7 +253,7 @@ module rce_aon #(
     case (ar_index_q)
       REG_ID: read_value = ID_VALUE;
       REG_CTRL: read_value = {31'd0, ctrl_enable_q};
-      REG_CONFIG: read_value = {28'd0, config_window_q, config_streams_q};
+      REG_CONFIG: read_value = {27'd0, config_frame_tlast_q, config_window_q, config_streams_q};
       REG_STATUS: read_value = {estimates_q, 8'd0, LANE_GROUPS, irq_status_q[2], aborted_q, pwr_ack_q, busy_q};
       REG_IRQ_ENABLE: read_value = {29'd0, irq_enable_q};
       REG_IRQ_STATUS: read_value = {29'd0, irq_status_q};
@@ -444,6 +448,7 @@ module rce_aon #(
   assign cfg_enable = ctrl_enable_q;
   assign cfg_streams = config_streams_q;
   assign cfg_window = config_window_q;
+  assign cfg_frame_tlast = config_frame_tlast_q;
   assign abort_req = abort_req_q;
   assign stop_req = stop_req_q;
 

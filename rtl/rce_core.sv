@@ -28,6 +28,7 @@ module rce_core
   input  logic         cfg_enable,
   input  logic [1:0]   cfg_streams,
   input  logic [1:0]   cfg_window,
+  input  logic         cfg_frame_tlast,
   input  logic         abort_req,
   input  logic         stop_req,
   output logic         busy,
@@ -112,6 +113,8 @@ module rce_core
   logic [2:0]   streams_q;
   logic [1:0]   window_q;
   logic [1:0]   ltf_log2_q;
+  logic         frame_tlast_q;
+  logic         last_frame;
   logic [1:0]   ltf_log2_config;
   logic [1:0]   last_symbol;
   logic         ingress_beat;
@@ -146,11 +149,18 @@ module rce_core
 
   assign last_symbol = (ltf_log2_q == 2'd0) ? 2'd0 : (ltf_log2_q == 2'd1) ? 2'd1 : 2'd3;
 
+  // Frame TLAST mode (CONFIG.FRAME_TLAST): bin 255 of an earlier symbol must
+  // come without TLAST. Flipping the registered TLAST there lets the per-symbol
+  // rule below judge both modes: a TLAST on that beat reads as a missing one,
+  // and none reads as the expected one. bin_q is 0 outside FRAME_COLLECT, so
+  // the flip acts only while a frame is collected.
+  assign last_frame = last_q ^ (frame_tlast_q && bin_q == 8'd255 && symbol_q != last_symbol);
+
   // Classify the registered beat
-  assign mark_start = (frame_state_q == FRAME_WAIT) && beat_q && mark_q && enable_q && !stop_q && !last_q;
+  assign mark_start = (frame_state_q == FRAME_WAIT) && beat_q && mark_q && enable_q && !stop_q && !last_frame;
   assign frame_error = beat_q
-                    && ((frame_state_q == FRAME_COLLECT && last_q != (bin_q == 8'd255))
-                     || (frame_state_q == FRAME_WAIT && mark_q && enable_q && !stop_q && last_q));
+                    && ((frame_state_q == FRAME_COLLECT && last_frame != (bin_q == 8'd255))
+                     || (frame_state_q == FRAME_WAIT && mark_q && enable_q && !stop_q && last_frame));
   assign abort_event = (abort_seen || stop_q) && (frame_state_q != FRAME_WAIT);
   assign ingress_beat = mark_start || (frame_state_q == FRAME_COLLECT && beat_q && !frame_error && !abort_event);
 
@@ -204,6 +214,15 @@ module rce_core
       streams_q <= {1'b0, cfg_streams} + 3'd1;
       window_q <= cfg_window;
       ltf_log2_q <= ltf_log2_config;
+    end
+  end
+
+  // Latch the frame TLAST mode with them, from a known value after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      frame_tlast_q <= 1'b0;
+    end else if (frame_state_q == FRAME_WAIT && !mark_start) begin
+      frame_tlast_q <= cfg_frame_tlast;
     end
   end
 

@@ -58,6 +58,7 @@ module umbrine_rce #(
   logic       cfg_enable;
   logic [1:0] cfg_streams;
   logic [1:0] cfg_window;
+  logic       cfg_frame_tlast;
   logic       abort_req;
   logic       stop_req;
 
@@ -114,6 +115,7 @@ module umbrine_rce #(
     .cfg_enable      (cfg_enable),
     .cfg_streams     (cfg_streams),
     .cfg_window      (cfg_window),
+    .cfg_frame_tlast (cfg_frame_tlast),
     .abort_req       (abort_req),
     .stop_req        (stop_req),
     .busy            (busy),
@@ -159,6 +161,7 @@ module umbrine_rce #(
     .cfg_enable      (cfg_enable),
     .cfg_streams     (cfg_streams),
     .cfg_window      (cfg_window),
+    .cfg_frame_tlast (cfg_frame_tlast),
     .abort_req       (abort_req),
     .stop_req        (stop_req),
     .busy            (core_busy),

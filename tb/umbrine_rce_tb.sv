@@ -11,8 +11,9 @@ module umbrine_rce_tb;
   localparam logic [7:0] REG_STATUS = 8'h0C;
   localparam logic [7:0] REG_IRQ_ENABLE = 8'h10;
   localparam logic [7:0] REG_IRQ_STATUS = 8'h14;
-  localparam logic [31:0] ID_VALUE = 32'h5243_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4502;
   localparam logic [31:0] CONFIG_RESET = 32'h0000_000B;
+  localparam logic [31:0] CONFIG_FRAME_TLAST = 32'h0000_0010;
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_ABORT = 32'h0000_0003;
   localparam logic [3:0] LANE_GROUPS = 4'd2;
@@ -236,6 +237,7 @@ module umbrine_rce_tb;
   tone_beat_t tone_queue[$];
   bit tone_fire = 1'b0;
   int tone_gap_percent = 0;
+  bit tlast_per_frame = 1'b0;
   bit tone_flush_in_reset = 1'b1;
   longint tones_accepted = 0;
   longint last_tone_edge = 0;
@@ -276,7 +278,8 @@ module umbrine_rce_tb;
     stop = count < 0 ? case_beats(slot) : first + count;
     for (int beat = first; beat < stop; beat++) begin
       queue_beat(case_mem[slot][TONE_BASE + beat][95:0],
-                 (beat % 256 == 255 && beat != missing_last) || beat == extra_last, beat == 0);
+                 ((tlast_per_frame ? beat == case_beats(slot) - 1 : beat % 256 == 255) && beat != missing_last)
+                 || beat == extra_last, beat == 0);
     end
   endfunction
 
@@ -1048,8 +1051,10 @@ module umbrine_rce_tb;
   endtask
 
   // Estimate steps
+  bit config_frame_tlast = 1'b0;
+
   task automatic configure(input int slot);
-    write_reg(REG_CONFIG, case_config(slot));
+    write_reg(REG_CONFIG, case_config(slot) | (config_frame_tlast ? CONFIG_FRAME_TLAST : 32'h0));
     write_reg(REG_CTRL, CTRL_ENABLE);
   endtask
 
@@ -1289,8 +1294,8 @@ module umbrine_rce_tb;
     expect_reg(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after reset");
 
     note("register fields");
-    for (int value = 0; value < 16; value++) begin
-      write_reg(REG_CONFIG, 32'hFFFF_FFF0 | value);
+    for (int value = 0; value < 32; value++) begin
+      write_reg(REG_CONFIG, 32'hFFFF_FFE0 | value);
       expect_reg(REG_CONFIG, value, '1, "CONFIG field readback");
     end
     for (int value = 0; value < 8; value++) begin
@@ -2217,6 +2222,155 @@ module umbrine_rce_tb;
     end
   endtask
 
+  // Sweep a FRAME_TLAST write across the clk edge at which a mark is accepted
+  task automatic frame_tlast_against_mark(input int slot);
+    longint accepted;
+    longint mark_edge;
+    longint write_edge;
+    int same_edge;
+    int taken;
+    int kept;
+
+    note("FRAME_TLAST written against a frame mark");
+    same_edge = 0;
+    taken = 0;
+    kept = 0;
+    tlast_per_frame = 1'b1;
+    write_reg(REG_CTRL, CTRL_ENABLE);
+    for (int offset = 0; offset <= 6; offset++) begin
+      write_reg(REG_CONFIG, case_config(slot));
+      write_reg(REG_IRQ_STATUS, 32'h7);
+      aclk_step();
+      accepted = tones_accepted;
+
+      // Send symbol 0 and bin 0 of symbol 1, so only the latched mode decides bin 255
+      fork
+        begin
+          clk_wait(offset);
+          queue_frame(slot, 0, 257);
+          wait_tones(accepted + 1, 100);
+          mark_edge = last_tone_edge;
+        end
+        begin
+          start_write(REG_CONFIG, case_config(slot) | CONFIG_FRAME_TLAST, 4'hF, 1'b1);
+          while (!axil_bvalid) begin
+            aclk_step();
+          end
+          write_edge = edge_count;
+          finish_write();
+        end
+      join
+      wait_tone_queue(1000);
+      aclk_wait(10);
+
+      // Judge by the edge at which the write took effect, which is where axil_bvalid rises
+      if (write_edge < mark_edge) begin
+        note($sformatf("write %0d clk cycles before the mark, frame expected on FRAME_TLAST 1",
+                       mark_edge - write_edge));
+        taken = taken + 1;
+        request_abort();
+        clk_wait(40);
+        expect_irq_status(3'b010, "frame marked after the FRAME_TLAST write, then aborted");
+        abort_expected = 1'b0;
+        stop_edge = 0;
+      end else begin
+        if (write_edge == mark_edge) begin
+          note("write on the edge of the mark, frame expected on FRAME_TLAST 0");
+          same_edge = same_edge + 1;
+        end else begin
+          note($sformatf("write %0d clk cycles after the mark, frame expected on FRAME_TLAST 0",
+                         write_edge - mark_edge));
+        end
+        kept = kept + 1;
+        expect_irq_status(3'b100, "frame marked on or before the FRAME_TLAST write");
+      end
+    end
+    if (same_edge == 0 || taken == 0 || kept == 0) begin
+      error($sformatf("sweep has %0d steps on the edge, %0d before it and %0d after it", same_edge, taken,
+                      kept - same_edge));
+    end
+    write_reg(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic test_frame_tlast();
+    int reset_slot;
+    int ltf1;
+    int ltf2;
+    int ltf4;
+    logic [31:0] status_before;
+    longint completed_before;
+    longint first_tone;
+    reset_slot = load_case("workload");
+    ltf1 = load_case("ltf1_three_tone");
+    ltf2 = load_case("ltf2_bypass");
+    ltf4 = load_case("ltf4_cyclic_shift");
+    bring_up();
+
+    note("ID revision and FRAME_TLAST after axil_aresetn alone");
+    expect_reg(REG_ID, 32'h0000_0002, 32'h0000_00FF, "ID revision");
+    write_reg(REG_CONFIG, CONFIG_RESET | CONFIG_FRAME_TLAST);
+    expect_reg(REG_CONFIG, CONFIG_RESET | CONFIG_FRAME_TLAST, '1, "CONFIG with FRAME_TLAST set");
+    aclk_step();
+    controller_reset();
+    expect_reg(REG_CONFIG, CONFIG_RESET, '1, "CONFIG after axil_aresetn alone");
+    if (case_config(reset_slot) != CONFIG_RESET) begin
+      error($sformatf("%s does not run on the reset CONFIG", case_name[reset_slot]));
+    end
+
+    // Leave CONFIG as reset, so the datapath must judge on the per-symbol rule
+    write_reg(REG_CTRL, CTRL_ENABLE);
+    tlast_per_frame = 1'b1;
+    frame_error_case(reset_slot, "FRAME_TLAST 0, tone_tlast on the last beat only", -1, -1);
+    tlast_per_frame = 1'b0;
+    run_estimate(reset_slot, 1'b0);
+
+    note("N_LTF 1 in both modes");
+    run_estimate(ltf1);
+    config_frame_tlast = 1'b1;
+    tlast_per_frame = 1'b1;
+    run_estimate(ltf1);
+
+    configure(ltf4);
+    frame_error_case(ltf4, "FRAME_TLAST 1, tone_tlast also on bin 255 of LTF symbol 2", 767, -1);
+    run_estimate(ltf4, 1'b0);
+
+    configure(ltf2);
+    tlast_per_frame = 1'b0;
+    frame_error_case(ltf2, "FRAME_TLAST 1, tone_tlast on bin 255 of every LTF symbol", -1, -1);
+    tlast_per_frame = 1'b1;
+    run_estimate(ltf2, 1'b0);
+    frame_error_case(ltf2, "FRAME_TLAST 1, no tone_tlast on bin 255 of LTF symbol 1", -1, 511);
+
+    // Clear FRAME_TLAST during a frame, with a per-symbol frame queued behind it
+    note("FRAME_TLAST cleared at bin 100 of LTF symbol 0, per-symbol frame queued behind");
+    write_reg(REG_IRQ_STATUS, 32'h7);
+    read_reg(REG_STATUS, status_before);
+    completed_before = estimates_seen;
+    first_tone = tones_accepted;
+    arm(ltf2);
+    queue_frame(ltf2);
+    tlast_per_frame = 1'b0;
+    queue_frame(ltf2);
+    wait_tones(first_tone + 100);
+    write_reg(REG_CONFIG, case_config(ltf2));
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS.BUSY during the estimate");
+    wait_estimate(completed_before);
+    if (tones_at_last_tap != first_tone + 512) begin
+      error($sformatf("%0d beats of the next frame accepted before the last tap", tones_at_last_tap - first_tone - 512));
+    end
+    report_model(ltf2);
+    arm(ltf2);
+    wait_estimate(completed_before + 1);
+    clk_wait(8);
+    expect_reg(REG_STATUS, {status_before[31:16] + 16'd2, 16'h0000}, 32'hFFFF_000F, "STATUS after two estimates");
+    expect_irq_status(3'b001, "after two estimates");
+    report_model(ltf2);
+    config_frame_tlast = 1'b0;
+
+    frame_tlast_against_mark(ltf2);
+    tlast_per_frame = 1'b0;
+  endtask
+
   // Run selection
   bit started = 1'b0;
 
@@ -2226,7 +2380,7 @@ module umbrine_rce_tb;
       void'($urandom(seed));
     end
     note($sformatf("test %s, clk period %0.4f ns", test_name, period_ns));
-    if (!(test_name inside {"workload", "modes", "extremes", "stream", "registers", "power", "aon_reset", "resets", "min_resets", "frame_errors", "abort"})) begin
+    if (!(test_name inside {"workload", "modes", "extremes", "stream", "registers", "power", "aon_reset", "resets", "min_resets", "frame_errors", "abort", "frame_tlast"})) begin
       error($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2322,6 +2476,14 @@ module umbrine_rce_tb;
     wait (started);
     if (test_name == "abort") begin
       test_abort();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "frame_tlast") begin
+      test_frame_tlast();
       end_run();
     end
   end

@@ -110,7 +110,7 @@ module rce_gate_tb;
   localparam logic [7:0] REG_STATUS = 8'h0C;
   localparam logic [7:0] REG_IRQ_ENABLE = 8'h10;
   localparam logic [7:0] REG_IRQ_STATUS = 8'h14;
-  localparam logic [31:0] ID_VALUE = 32'h5243_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4502;
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_POWERED_DOWN = 1;
   localparam int STATUS_ABORTED = 2;
