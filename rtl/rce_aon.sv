@@ -43,6 +43,7 @@ module rce_aon #(
   input  logic        evt_done,
   input  logic        evt_abort,
   input  logic        evt_frame_error,
+  input  logic        abort_last,
 
   output logic        dom_clamp_n,
   output logic        dom_rst_n,
@@ -80,6 +81,7 @@ module rce_aon #(
   logic evt_done_q;
   logic evt_abort_q;
   logic evt_frame_error_q;
+  logic abort_last_q;
 
   // Register core outputs before use, so that every path from clk ends on a flop
   always_ff @(posedge aclk) begin
@@ -89,12 +91,14 @@ module rce_aon #(
       evt_done_q <= 1'b0;
       evt_abort_q <= 1'b0;
       evt_frame_error_q <= 1'b0;
+      abort_last_q <= 1'b0;
     end else begin
       busy_q <= busy;
       evt_start_q <= evt_start;
       evt_done_q <= evt_done;
       evt_abort_q <= evt_abort;
       evt_frame_error_q <= evt_frame_error;
+      abort_last_q <= abort_last;
     end
   end
 
@@ -221,10 +225,10 @@ module rce_aon #(
       aborted_q <= 1'b0;
       estimates_q <= '0;
     end else begin
-      if (evt_abort_q) begin
-        aborted_q <= 1'b1;
-      end else if (evt_start_q) begin
-        aborted_q <= 1'b0;
+      // A start and an abort can reach one edge in either order; the core
+      // says which of the two came last
+      if (evt_abort_q || evt_start_q) begin
+        aborted_q <= abort_last_q;
       end
       if (evt_done_q) begin
         estimates_q <= estimates_q + 16'd1;

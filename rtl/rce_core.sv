@@ -36,12 +36,14 @@ module rce_core
   output logic         evt_start,
   output logic         evt_done,
   output logic         evt_abort,
-  output logic         evt_frame_error
+  output logic         evt_frame_error,
+  output logic         abort_last
 );
 
   localparam int GROUPS = LANES / 2;
   localparam int ROUNDS = CHAINS / GROUPS;
   localparam int LAST_STEP = ROUNDS + 1;
+  localparam int ROUND_BITS = ROUNDS > 1 ? $clog2(ROUNDS) : 1;
 
   // Reject lane counts without a floorplan
   if (LANES != 2 && LANES != 4 && LANES != 8) begin : g_lanes_check
@@ -73,17 +75,21 @@ module rce_core
   logic abort_qq;
   logic enable_q;
   logic abort_seen;
+  logic abort_mark_q;
+  logic mark_start;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       stop_q <= 1'b0;
       abort_q <= 1'b0;
       abort_qq <= 1'b0;
+      abort_mark_q <= 1'b0;
       enable_q <= 1'b0;
     end else begin
       stop_q <= stop_req;
       abort_q <= abort_req;
       abort_qq <= abort_q;
+      abort_mark_q <= abort_seen && mark_start;
       enable_q <= cfg_enable;
     end
   end
@@ -118,7 +124,7 @@ module rce_core
   logic [1:0]   ltf_log2_config;
   logic [1:0]   last_symbol;
   logic         ingress_beat;
-  logic         mark_start;
+  logic         mark_error;
   logic         frame_error;
   logic         estimate_end;
   logic         estimate_abort;
@@ -156,12 +162,16 @@ module rce_core
   // the flip acts only while a frame is collected.
   assign last_frame = last_q ^ (frame_tlast_q && bin_q == 8'd255 && symbol_q != last_symbol);
 
-  // Classify the registered beat
+  // Classify the registered beat. A mark with TLAST is bin 0 of a frame that
+  // ends at once with a frame error.
   assign mark_start = (frame_state_q == FRAME_WAIT) && beat_q && mark_q && enable_q && !stop_q && !last_frame;
-  assign frame_error = beat_q
-                    && ((frame_state_q == FRAME_COLLECT && last_frame != (bin_q == 8'd255))
-                     || (frame_state_q == FRAME_WAIT && mark_q && enable_q && !stop_q && last_frame));
-  assign abort_event = (abort_seen || stop_q) && (frame_state_q != FRAME_WAIT);
+  assign mark_error = (frame_state_q == FRAME_WAIT) && beat_q && mark_q && enable_q && !stop_q && last_frame;
+  assign frame_error = (frame_state_q == FRAME_COLLECT && beat_q && last_frame != (bin_q == 8'd255)) || mark_error;
+
+  // The beat classified here was accepted in the cycle before, so an abort
+  // seen in the cycle that classifies a mark ends the estimate that the mark
+  // starts: abort_mark_q carries it into the next cycle, in FRAME_COLLECT.
+  assign abort_event = (abort_seen || abort_mark_q || stop_q) && (frame_state_q != FRAME_WAIT);
   assign ingress_beat = mark_start || (frame_state_q == FRAME_COLLECT && beat_q && !frame_error && !abort_event);
 
   always_comb begin
@@ -257,7 +267,7 @@ module rce_core
   logic        transform_start;
   logic        output_start;
   logic [1:0]  smooth_round_q;
-  logic        transform_round_q;
+  logic [ROUND_BITS-1:0] transform_round_q;
   logic [1:0]  output_round_q;
   logic        process_start;
   logic        last_tap;
@@ -309,14 +319,14 @@ module rce_core
       transform_pending_q <= 1'b0;
       output_pending_q <= 1'b0;
       smooth_round_q <= '0;
-      transform_round_q <= 1'b0;
+      transform_round_q <= '0;
       output_round_q <= '0;
     end else begin
       step_start_q <= process_start || advance;
       if (process_start || advance) begin
         step_q <= step_next;
         smooth_round_q <= 2'(step_next);
-        transform_round_q <= 1'(step_next - 3'd1);
+        transform_round_q <= ROUND_BITS'(step_next - 3'd1);
         output_round_q <= 2'(step_next - 3'd2);
       end
       if (process_start) begin
@@ -397,6 +407,13 @@ module rce_core
   logic [1:0] done_hold_q;
   logic [1:0] abort_hold_q;
   logic [1:0] error_hold_q;
+  logic       start_raise;
+  logic       abort_raise;
+  logic       abort_last_q;
+
+  // A frame mark starts an estimate, also one that a frame error ends at once
+  assign start_raise = mark_start || mark_error;
+  assign abort_raise = estimate_abort || (abort_event && frame_state_q == FRAME_COLLECT);
 
   // Hold each event two cycles so that exactly one aclk edge samples it
   always_ff @(posedge clk) begin
@@ -405,13 +422,25 @@ module rce_core
       done_hold_q <= '0;
       abort_hold_q <= '0;
       error_hold_q <= '0;
+      abort_last_q <= 1'b0;
     end else begin
-      start_hold_q <= {start_hold_q[0], mark_start};
+      start_hold_q <= {start_hold_q[0], start_raise};
       done_hold_q <= {done_hold_q[0], estimate_end && !estimate_abort};
-      abort_hold_q <= {abort_hold_q[0], estimate_abort || (abort_event && frame_state_q == FRAME_COLLECT)};
+      abort_hold_q <= {abort_hold_q[0], abort_raise};
       error_hold_q <= {error_hold_q[0], frame_error};
+      // Starts (FRAME_WAIT) and aborts (FRAME_COLLECT, FRAME_PROCESS) never
+      // come in one cycle
+      if (abort_raise) begin
+        abort_last_q <= 1'b1;
+      end else if (start_raise) begin
+        abort_last_q <= 1'b0;
+      end
     end
   end
+
+  // Events one cycle apart can reach the same aclk edge, so the controller
+  // takes their order from which of the two came last
+  assign abort_last = abort_last_q;
 
   assign evt_start = |start_hold_q;
   assign evt_done = |done_hold_q;
@@ -615,7 +644,7 @@ module rce_core
   ) u_crossbar (
     .clk             (clk),
     .rst_n           (reset_n_q),
-    .round           ({1'b0, transform_round_q}),
+    .round           (2'(transform_round_q)),
     .cmd_read        (cmd_read_q),
     .cmd_read_bank   (cmd_read_bank_q),
     .cmd_write       (cmd_write_q),

@@ -75,6 +75,7 @@ module umbrine_rce #(
   logic         core_evt_done;
   logic         core_evt_abort;
   logic         core_evt_frame_error;
+  logic         core_abort_last;
 
   // Clamped core status
   logic busy;
@@ -83,6 +84,7 @@ module umbrine_rce #(
   logic evt_done;
   logic evt_abort;
   logic evt_frame_error;
+  logic abort_last;
 
   // Always-on controller
   rce_aon #(
@@ -124,6 +126,7 @@ module umbrine_rce #(
     .evt_done        (evt_done),
     .evt_abort       (evt_abort),
     .evt_frame_error (evt_frame_error),
+    .abort_last      (abort_last),
     .dom_clamp_n     (dom_clamp_n),
     .dom_rst_n       (dom_rst_n),
     .dom_clk_en      (dom_clk_en)
@@ -169,7 +172,8 @@ module umbrine_rce #(
     .evt_start       (core_evt_start),
     .evt_done        (core_evt_done),
     .evt_abort       (core_evt_abort),
-    .evt_frame_error (core_evt_frame_error)
+    .evt_frame_error (core_evt_frame_error),
+    .abort_last      (core_abort_last)
   );
 
   // Clamp tone ready
@@ -211,11 +215,11 @@ module umbrine_rce #(
 
   // Clamp core status to the controller
   rce_clamp #(
-    .WIDTH (6)
+    .WIDTH (7)
   ) u_clamp_status (
-    .data    ({core_busy, core_quiet, core_evt_start, core_evt_done, core_evt_abort, core_evt_frame_error}),
+    .data    ({core_abort_last, core_busy, core_quiet, core_evt_start, core_evt_done, core_evt_abort, core_evt_frame_error}),
     .clamp_n (dom_clamp_n),
-    .clamped ({busy, quiet, evt_start, evt_done, evt_abort, evt_frame_error})
+    .clamped ({abort_last, busy, quiet, evt_start, evt_done, evt_abort, evt_frame_error})
   );
 
   // Tie the always-on chain output until scan insertion stitches it

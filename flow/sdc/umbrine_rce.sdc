@@ -119,9 +119,10 @@ set_output_delay {*}$aclk_outside -min 0 [get_ports {scan_out[8]}]
 if {$mode eq "flow"} {
   set_input_delay {*}$clk_outside -max 400 [get_ports {test_mode scan_en}]
   set_input_delay {*}$clk_outside -min 0 [get_ports {test_mode scan_en}]
-  # The implementation flow only: the test controls are static in func and
-  # switch at 100 MHz in shift, where sign-off times them at 10 ns. Their setup
-  # at the func period would only grow a slow buffer chain on scan_en. Hold
-  # stays timed, so the shift paths still get hold repair.
+  # The implementation flow only. Every sign-off mode holds both test controls
+  # constant by case analysis (1 in shift, 0 in func and off), so no sign-off
+  # mode times a path from either port, and they have no timing budget. Their
+  # setup at the func period would only grow a slow buffer chain on scan_en.
+  # Hold from them stays timed in this mode.
   set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
