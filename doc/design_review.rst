@@ -183,11 +183,13 @@ fails.
 Release 1.2 metal ECO
 =====================
 
-The frame TLAST change of release 1.2 (the plan, Release 1.2 metal ECO) was
-checked the same way, first on the plan of the job and then by a reviewer
-who got only the interface change and the ECO plan. DR-16 to DR-20 were
-found in the plan of the job, DR-21 to DR-23 by that reviewer, and DR-24 to
-DR-27 while the mapping was built.
+The frame TLAST change of release 1.2 was first made as a metal-only ECO on
+release 1.1's layout (the plan, Release 1.2). That ECO runs at commit
+819e1ab and is not a release, and the rows below concern it. It was checked
+the same way, first on the plan of the job and then by a reviewer who got
+only the interface change and the ECO plan. DR-16 to DR-20 were found in the
+plan of the job, DR-21 to DR-23 by that reviewer, and DR-24 to DR-27 while
+the mapping was built.
 
 .. list-table::
    :header-rows: 1

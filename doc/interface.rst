@@ -301,8 +301,11 @@ Frame rules:
 * While it receives a frame, the block accepts at most one beat in any two
   consecutive ``clk`` cycles. ``tone_tvalid`` may drop between beats for as long
   as you like.
+* While the block waits for a mark or receives a frame, ``tone_tready`` is low
+  only in the cycle after each accepted beat.
 * After the last beat of the last symbol, ``tone_tready`` stays low until the
-  estimate has ended (last tap accepted, or aborted).
+  estimate has ended (its last tap accepted, or, after an abort, the offered
+  beat and the abort beat, if any, accepted).
 * A ``tone_tlast`` on any other beat of the frame, or a missing one on a beat
   where the rule expects it, is a frame error. The block raises the
   FRAME_ERROR event, discards the frame, sends no taps for it and waits for the
@@ -350,7 +353,10 @@ An open packet that must end early, because of an abort or a power-down, is
 closed by one abort beat: ``tap_tlast`` = 1, ``tap_tuser[18]`` = 1,
 ``tap_tuser[1:0]`` = the packet's chain, all exponents 0 and ``tap_tdata`` = 0.
 A beat that is already offered when the request arrives is completed first. When
-no packet is open, no abort beat is sent.
+no packet is open, no abort beat is sent. The abort beat is offered from the
+later of two edges: the edge at which the last data beat is accepted, and the
+edge that ends the cycle in which the datapath sees the request (see `Order
+rules`_).
 
 Registers
 =========
@@ -509,11 +515,22 @@ bit and keep the per-symbol rule.
 Writing 1 to an IRQ_STATUS bit clears it. ``irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is 1, and follows changes within one ``aclk`` cycle.
 
+IRQ_STATUS and STATUS show an event, and STATUS.BUSY a change, within four
+``aclk`` cycles after the beat that causes it is accepted. That beat is the
+frame mark, the last tap, the abort beat or the tone beat that breaks a frame
+rule. When an aborted estimate sends no abort beat, the time counts from the
+later of two points: the cycle in which the datapath sees the request, and the
+acceptance of the beat that was then offered.
+
 AXI4-Lite rules:
 
 * The address and data of a write may arrive in either order or together. The
-  write is done once both are accepted, and it has taken effect by the ``aclk``
+  write is done once both are accepted, and it takes effect at the ``aclk``
   edge at which ``axil_bvalid`` rises.
+* ``axil_bvalid`` rises at the ``aclk`` edge after the later of the two write
+  handshakes, and ``axil_rvalid`` at the ``aclk`` edge after the read address
+  handshake. Each ready signal is high again from the edge at which its
+  response is accepted.
 * One write and one read can be outstanding. ``axil_awready`` and
   ``axil_wready`` stay low from their handshake until the write response is
   accepted, and ``axil_arready`` stays low from its handshake until the read
@@ -528,14 +545,16 @@ Order rules
 ===========
 
 Where two requests meet on one register or resource, the outcome is as follows.
-The datapath sees CTRL.ABORT in the second ``clk`` cycle after the ``aclk``
-edge at which the write takes effect, and a power-down request in the fourth
+A cycle after an edge is counted from the cycle that begins at that edge. The
+datapath sees CTRL.ABORT in the second ``clk`` cycle after the ``aclk`` edge
+at which the write takes effect, and a power-down request in the fourth
 ``clk`` cycle after the ``aclk`` edge P at which ``pwr_req`` is first sampled
-high. "Sees" below means that cycle. Until then the datapath can still offer
-new tap beats, for one ``clk`` cycle after the ABORT write takes effect and
-for three after P. From that cycle on no new data beat is offered. A beat
-already offered is completed, and an open packet is then closed by the abort
-beat.
+high. "Sees" below means that cycle. A beat is accepted in the cycle in which
+its tvalid and tready are both high. A new tap beat can still be offered up to
+and including the cycle in which the datapath sees the request, and from the
+next cycle on no new data beat is offered. A beat offered by then is
+completed, and an open packet, including one that such a beat opens, is then
+closed by the abort beat.
 
 .. list-table::
    :header-rows: 1
@@ -549,8 +568,8 @@ beat.
    * - A read and a write or event update of the same register on the same
        ``aclk`` edge
      - The read returns the old value. The next read shows the new one.
-   * - A frame mark accepted in the cycle in which the datapath sees a
-       power-down request
+   * - A frame mark accepted in the cycle before the one in which the
+       datapath sees a power-down request
      - Power-down wins. ``tone_tready`` falls and the frame gives no taps.
        Whether the ABORT event is raised for it is not specified.
    * - CTRL.ABORT seen in the cycle in which the last beat of chain 3 is
@@ -563,8 +582,13 @@ beat.
        it.
    * - CTRL.ABORT seen between two packets, or while no packet has started
      - The estimate ends with ABORT. No beat is sent.
-   * - CTRL.ABORT while no estimate is in progress
+   * - CTRL.ABORT seen while no estimate is in progress
      - Nothing happens. No event is raised and ABORTED is unchanged.
+   * - A frame mark and CTRL.ABORT
+     - A mark accepted before the cycle in which the datapath sees CTRL.ABORT
+       starts an estimate that the abort ends, as the rows above give. A mark
+       accepted in that cycle or later starts a new estimate that the abort
+       does not end, and it clears ABORTED.
    * - CTRL.ABORT and a power-down request during the same estimate
      - The estimate ends once, with one ABORT event and at most one abort beat.
    * - CONFIG or CTRL.ENABLE written during an estimate
@@ -575,7 +599,9 @@ beat.
      - The mark takes the value from before the update.
    * - ``pwr_req`` changed before a power sequence has ended
      - The sequence runs to its end (``pwr_ack`` high or low), and then the new
-       request is served.
+       request is served. If ``pwr_req`` already has its new value at the
+       ``aclk`` edge at which ``pwr_ack`` rises or falls, that edge is U or P
+       of the new sequence.
    * - ``axil_aresetn`` during a power sequence
      - The sequence continues unchanged.
    * - ``rst_n`` during a power-down
