@@ -110,7 +110,7 @@ reason = "every access completes with an OKAY response"
 
 [[allow]]
 what = "constant_output"
-names = ["axil_rdata[4]", "axil_rdata[6]", "axil_rdata[7]", "axil_rdata[9]", "axil_rdata[11]", "axil_rdata[12]", "axil_rdata[13]", "axil_rdata[15]"]
+names = ["axil_rdata[6]", "axil_rdata[7]", "axil_rdata[9]", "axil_rdata[11]", "axil_rdata[12]", "axil_rdata[13]", "axil_rdata[15]"]
 reason = "bits that read as zero in every register, the ID value included"
 
 [[allow]]
@@ -120,5 +120,5 @@ reason = "registers are 32-bit words, so the byte offset of an address is ignore
 
 [[allow]]
 what = "unread_input"
-names = ["axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
-reason = "every writable field is in bits 0 to 3, so the upper data bits and their byte strobes are ignored"
+names = ["axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]", "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "every writable field is in bits 0 to 4, so the upper data bits and their byte strobes are ignored"
