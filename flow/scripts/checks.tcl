@@ -245,15 +245,41 @@ proc assign_new_cells {} {
     }
     lappend assigned [list $inst $domain]
   }
+  set moved 0
   foreach item $assigned {
     lassign $item inst domain
     $groups($domain) addInst $inst
     dict incr counts $domain
+    incr moved [move_to_side $inst $domain]
   }
   if {[llength $assigned]} {
-    puts "flow: new cells by domain: $counts"
+    puts "flow: new cells by domain: $counts, $moved moved to their side"
   }
   connect_supplies
+}
+
+proc move_to_side {inst domain} {
+  # Move a cell across the domain boundary to its own side, keeping its row
+  # The port buffers start at their pins, and an always-on one by a west pin
+  # lies some 1,800 sites from its region, past the legalizer's search window
+  # of 500. Left there, the legalizer put the buffer of tone_tready in the
+  # region's south corner, 230 um from its row.
+  set block [ord::get_db_block]
+  set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
+  set gap [expr {round($::aon_gap * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  if {$domain eq "PD_AON"} {
+    set new_x [expr {min(max($x, $aon_x1), [$core xMax] - $width)}]
+  } else {
+    set new_x [expr {min($x, $aon_x1 - $gap - $width)}]
+  }
+  if {$new_x == $x} {
+    return 0
+  }
+  $inst setLocation $new_x $y
+  return 1
 }
 
 proc report_placement_timing {name} {

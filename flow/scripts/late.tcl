@@ -186,8 +186,6 @@ proc group_late_cells {} {
   # Put every added cell into its domain and move it to its side
   set block [ord::get_db_block]
   set aon_x1 [[odb::dbIntProperty_find $block aon_x1] getValue]
-  set gap [expr {round($::aon_gap * [$block getDbUnitsPerMicron])}]
-  set core [$block getCoreArea]
   set added {}
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL"} {
@@ -204,17 +202,7 @@ proc group_late_cells {} {
     lassign $item inst domain
     [$block findGroup $domain] addInst $inst
     dict incr counts $domain
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    if {$domain eq "PD_AON"} {
-      set new_x [expr {min(max($x, $aon_x1), [$core xMax] - $width)}]
-    } else {
-      set new_x [expr {min($x, $aon_x1 - $gap - $width)}]
-    }
-    if {$new_x != $x} {
-      $inst setLocation $new_x $y
-      incr moved
-    }
+    incr moved [move_to_side $inst $domain]
   }
   puts "flow: [llength $added] added cells by domain: $counts, $moved moved to their side"
 }
