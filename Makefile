@@ -50,7 +50,7 @@ check-upf-placed: global-place
 test:
 	$(MAKE) --no-print-directory -j 4 --output-sync=line test-rtl test-flow
 
-test-rtl: model-test bench toggle-coverage toggle-coverage-fail
+test-rtl: model-test bench bench-lanes toggle-coverage toggle-coverage-fail
 
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
@@ -115,3 +115,4 @@ include flow/flow.mk
 include checks.mk
 include handoff.mk
 include ir.mk
+include tb/lanes.mk

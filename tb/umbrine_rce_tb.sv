@@ -4,6 +4,13 @@
 
 module umbrine_rce_tb;
 
+  // Butterfly lanes of the dut, which keeps its own default unless the build sets RCE_TB_LANES
+`ifdef RCE_TB_LANES
+  localparam int LANES = `RCE_TB_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
   // Register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h04;
@@ -16,7 +23,7 @@ module umbrine_rce_tb;
   localparam logic [31:0] CONFIG_FRAME_TLAST = 32'h0000_0010;
   localparam logic [31:0] CTRL_ENABLE = 32'h0000_0001;
   localparam logic [31:0] CTRL_ABORT = 32'h0000_0003;
-  localparam logic [3:0] LANE_GROUPS = 4'd2;
+  localparam logic [3:0] LANE_GROUPS = 4'(LANES / 2);
   localparam int IRQ_ABORT = 1;
   localparam int IRQ_FRAME_ERROR = 2;
   localparam int STATUS_BUSY = 0;
@@ -38,6 +45,8 @@ module umbrine_rce_tb;
   // two edges until the write takes effect, one cycle in which a beat can still be offered, and its transfer
   localparam longint ABORT_LAST_BEAT = 4;
   localparam longint LATENCY_GOAL = 11000;
+  // Two and eight lanes are held to their exact latency, four to the goal
+  localparam longint LATENCY_EXACT = LANES == 2 ? 19763 : LANES == 8 ? 7256 : 0;
   localparam int ESTIMATE_TIMEOUT = 60000;
   localparam int MAX_ERRORS = 40;
   // Background drivers act 10 ps after the falling edge, so a test acting on the edge itself goes first
@@ -83,7 +92,13 @@ module umbrine_rce_tb;
   logic [8:0] scan_in = '0;
   logic [8:0] scan_out;
 
+`ifdef RCE_TB_LANES
+  umbrine_rce #(
+    .LANES(LANES)
+  ) dut (
+`else
   umbrine_rce dut (
+`endif
     .clk(clk),
     .aclk(aclk),
     .rst_n(rst_n),
@@ -1201,7 +1216,11 @@ module umbrine_rce_tb;
     $display("FIGURE cycles %0d", latency);
     $display("FIGURE overlap_start_ns %0d", $rtoi(first_tap_time + 0.5));
     $display("FIGURE overlap_end_ns %0d", $rtoi(chain1_end_time + 0.5));
-    if (latency > LATENCY_GOAL) begin
+    if (LATENCY_EXACT != 0) begin
+      if (latency != LATENCY_EXACT) begin
+        error($sformatf("latency %0d cycles at LANES = %0d, expected %0d", latency, LANES, LATENCY_EXACT));
+      end
+    end else if (latency > LATENCY_GOAL) begin
       error($sformatf("latency %0d cycles, goal %0d", latency, LATENCY_GOAL));
     end
   endtask
@@ -1633,7 +1652,7 @@ module umbrine_rce_tb;
     power_up();
     wait_tone_queue();
     clk_wait(20);
-    expect_reg(REG_STATUS, 32'h0, 32'h1, "STATUS.BUSY after the rest of the frame");
+    expect_reg(REG_STATUS, 32'h4, 32'h5, "STATUS.BUSY and ABORTED after power-up and the rest of the frame");
 
     note("power-down during the transform");
     write_reg(REG_IRQ_STATUS, 32'h7);
@@ -1833,6 +1852,23 @@ module umbrine_rce_tb;
     queue_frame(ltf1);
     wait_estimate(completed_before);
     finish_estimate(ltf1, status);
+
+    note("datapath reset after ABORT");
+    write_reg(REG_IRQ_STATUS, 32'h7);
+    read_reg(REG_STATUS, status);
+    queue_frame(ltf1, 0, 100);
+    wait_tones(tones_accepted + 50);
+    request_abort();
+    wait_tone_queue();
+    aclk_wait(10);
+    expect_reg(REG_STATUS, {status[31:16], 16'h0004}, 32'hFFFF_0007, "STATUS after ABORT");
+    abort_expected = 1'b0;
+    stop_edge = 0;
+    datapath_reset();
+    rst_n = 1'b1;
+    aclk_wait(12);
+    expect_reg(REG_STATUS, {status[31:16], 16'h0004}, 32'hFFFF_0007, "STATUS.ABORTED after a datapath reset");
+    expect_irq_status(3'b010, "after a datapath reset following ABORT");
 
     note("controller reset with a write response waiting");
     aclk_step();
@@ -2064,6 +2100,7 @@ module umbrine_rce_tb;
     logic [31:0] status;
     logic [31:0] status_before;
     longint completed_before;
+    longint accepted;
     ltf2 = load_case("ltf2_bypass");
     bring_up();
     configure(ltf2);
@@ -2110,6 +2147,111 @@ module umbrine_rce_tb;
     end
     wait_estimate(completed_before);
     finish_estimate(ltf2, status_before);
+
+    note("tone_tlast on the frame mark after ABORT");
+    write_reg(REG_IRQ_STATUS, 32'h7);
+    read_reg(REG_STATUS, status_before);
+    accepted = tones_accepted;
+    queue_frame(ltf2, 0, 100);
+    wait_tones(accepted + 50);
+    request_abort();
+    wait_tone_queue();
+    aclk_wait(10);
+    expect_irq_status(3'b010, "ABORT before a mark with tone_tlast");
+    expect_reg(REG_STATUS, {status_before[31:16], 8'h00, LANE_GROUPS, 4'b0100}, '1,
+               "STATUS after ABORT before a mark with tone_tlast");
+    abort_expected = 1'b0;
+    stop_edge = 0;
+    write_reg(REG_IRQ_STATUS, 32'h7);
+    accepted = tones_accepted;
+    queue_beat(case_mem[ltf2][TONE_BASE][95:0], 1'b1, 1'b1);
+    wait_tones(accepted + 1, 100);
+    aclk_wait(10);
+    expect_irq_status(3'b100, "tone_tlast on the frame mark after ABORT");
+    expect_reg(REG_STATUS, {status_before[31:16], 8'h00, LANE_GROUPS, 4'b1000}, '1,
+               "STATUS after tone_tlast on the frame mark, ABORTED must clear");
+    write_reg(REG_IRQ_STATUS, 32'h7);
+  endtask
+
+  // Sweep a frame mark across the clk cycle from B + 1, in which the datapath sees an ABORT write whose axil_bvalid
+  // rises at B, either behind 64 beats of an open frame or with the datapath waiting for a mark
+  task automatic mark_against_abort(input int slot, input bit frame_open);
+    longint accepted;
+    longint completed_before;
+    longint mark_edge;
+    longint write_edge;
+    longint mark_cycle;
+    logic [31:0] status_before;
+    int marks_before;
+    int marks_with;
+    string what;
+
+    note(frame_open ? "next frame mark against ABORT of an open frame" : "frame mark against ABORT while waiting");
+    marks_before = 0;
+    marks_with = 0;
+    for (int offset = 0; offset < (frame_open ? 8 : 7); offset++) begin
+      write_reg(REG_IRQ_STATUS, 32'h7);
+      read_reg(REG_STATUS, status_before);
+      completed_before = estimates_seen;
+      taps_expected = 1'b0;
+      aclk_step();
+      accepted = tones_accepted;
+
+      // Send the open frame's first 64 beats, then a whole frame, at one beat in two cycles
+      fork
+        begin
+          clk_wait(offset);
+          if (frame_open) begin
+            queue_frame(slot, 0, 64);
+          end
+          queue_frame(slot);
+          wait_tones(accepted + (frame_open ? 65 : 1), 400);
+          mark_edge = last_tone_edge;
+        end
+        begin
+          aclk_wait(frame_open ? 64 : 0);
+          abort_expected = 1'b1;
+          stop_edge = 0;
+          start_write(REG_CTRL, CTRL_ABORT, 4'hF, 1'b1);
+          while (!axil_bvalid) begin
+            aclk_step();
+          end
+          write_edge = edge_count;
+          finish_write();
+        end
+      join
+      clk_wait(4);
+
+      // Judge by the mark's handshake cycle, counted from B, against the cycle from B + 1
+      mark_cycle = mark_edge - 1 - write_edge;
+      if (mark_cycle <= 0) begin
+        what = $sformatf("mark accepted in the cycle from B %s %0d, before the datapath sees ABORT",
+                         mark_cycle < 0 ? "-" : "+", mark_cycle < 0 ? -mark_cycle : mark_cycle);
+        note(what);
+        marks_before = marks_before + (mark_cycle == 0);
+        wait_tone_queue();
+        aclk_wait(10);
+        expect_irq_status(3'b010, what);
+        expect_reg(REG_STATUS, {status_before[31:16], 8'h00, LANE_GROUPS, 4'b0100}, '1, what);
+      end else begin
+        what = $sformatf("mark accepted in the cycle from B + %0d, as or after the datapath sees ABORT", mark_cycle);
+        note(what);
+        marks_with = marks_with + (mark_cycle == 1);
+        arm(slot);
+        wait_estimate(completed_before);
+        clk_wait(8);
+        expect_irq_status(frame_open ? 3'b011 : 3'b001, what);
+        expect_reg(REG_STATUS, {status_before[31:16] + 16'd1, 8'h00, LANE_GROUPS, 4'b0000}, '1, what);
+        report_model(slot);
+      end
+      abort_expected = 1'b0;
+      stop_edge = 0;
+    end
+    if (marks_before == 0 || marks_with == 0) begin
+      error($sformatf("sweep has %0d steps with the mark in the cycle from B and %0d in the cycle from B + 1",
+                      marks_before, marks_with));
+    end
+    write_reg(REG_IRQ_STATUS, 32'h7);
   endtask
 
   task automatic test_abort();
@@ -2160,7 +2302,8 @@ module umbrine_rce_tb;
     expect_irq_status(3'b010, "ABORT in a packet");
     expect_reg(REG_STATUS, {status_before[31:16], 16'h0004}, 32'hFFFF_0007, "STATUS after ABORT in a packet");
 
-    note("ABORT between chain 1 and chain 2");
+    // Eight lanes send the four packets back to back, so there the abort finds chain 2 open and closes it
+    note(LANES == 8 ? "ABORT after chain 1, with chain 2 following at once" : "ABORT between chain 1 and chain 2");
     write_reg(REG_IRQ_STATUS, 32'h7);
     arm(ltf1);
     queue_frame(ltf1);
@@ -2168,7 +2311,12 @@ module umbrine_rce_tb;
     aborts = abort_beats;
     request_abort();
     clk_wait(40);
-    if (abort_beats != aborts || expected_chain != 2 || expected_tap != 0) begin
+    if (LANES == 8) begin
+      if (abort_beats != aborts + 1 || expected_chain != 2 || expected_tap == 0) begin
+        error($sformatf("ABORT after chain 1: %0d abort beats, now at chain %0d tap %0d", abort_beats - aborts,
+                        expected_chain, expected_tap));
+      end
+    end else if (abort_beats != aborts || expected_chain != 2 || expected_tap != 0) begin
       error($sformatf("ABORT between packets: %0d abort beats, now at chain %0d tap %0d",
                       abort_beats - aborts, expected_chain, expected_tap));
     end
@@ -2220,6 +2368,9 @@ module umbrine_rce_tb;
       abort_expected = 1'b0;
       stop_edge = 0;
     end
+
+    mark_against_abort(ltf1, 1'b1);
+    mark_against_abort(ltf1, 1'b0);
   endtask
 
   // Sweep a FRAME_TLAST write across the clk edge at which a mark is accepted
