@@ -265,8 +265,10 @@ handshake`_). To run estimates:
 5. Clear IRQ_STATUS.DONE. The block already waits for the next frame mark.
 
 With ``tap_tready`` held high, the last tap of an estimate is accepted at most
-11,000 ``clk`` cycles after the last tone beat at LANES = 4. The tap packets of
-chains 0 and 1 leave while chains 2 and 3 are still being transformed.
+11,000 ``clk`` cycles after the last tone beat at LANES = 4. At LANES = 4 the
+tap packets of chains 0 and 1 leave while chains 2 and 3 are still being
+transformed. At LANES = 8 the four packets leave one after the other, so an
+abort there finds no gap between two packets.
 
 Tone stream
 ===========
