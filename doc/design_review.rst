@@ -313,3 +313,52 @@ the mapping was built.
        lists the register under ``[[retimed]]``, so what it feeds rests on
        random cycles there.
      - Sign-off ``equiv`` and ``rtl`` of the ECO configuration
+
+Release 1.2 order and lane faults
+=================================
+
+Simulation of the release 1.2 RTL against the interface found four more
+faults. Each is mended in the RTL that release 1.2 lays out (the plan,
+Release 1.2), and each test below fails on the RTL before the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - CTRL.ABORT ends frame A, and frame B's mark is accepted in the cycle
+       in which the datapath sees the abort. The abort and start events
+       reach one ``aclk`` edge, the controller takes the abort first, and
+       STATUS.ABORTED stays 1 after B's DONE.
+     - medium
+     - The core gives ``abort_last`` (the later of the two events was an
+       abort) through the status clamp, and the controller loads ABORTED
+       from it on either event.
+     - Abort run, ``mark_against_abort`` with an open frame
+   * - DR-29
+     - A mark is accepted in the cycle before the one in which the datapath
+       sees CTRL.ABORT. The mark is classified in that cycle while the
+       tracker still waits, so the abort is dropped and the estimate runs
+       to DONE.
+     - medium
+     - ``abort_mark_q`` carries an abort seen in the cycle that classifies a
+       mark into the next cycle, where it ends the estimate with ABORT.
+     - Abort run, ``mark_against_abort`` while waiting
+   * - DR-30
+     - After an abort, a mark with ``tone_tlast`` raises FRAME_ERROR but no
+       start event, so ABORTED stays 1.
+     - medium
+     - A mark with TLAST raises the start event with the frame error.
+     - Frame error run, TLAST on the frame mark after ABORT
+   * - DR-31
+     - At LANES = 2 the one-bit transform round index maps rounds 2 and 3
+       onto chains 0 and 1, and chains 2 and 3 leave untransformed with
+       exponent 0.
+     - high
+     - The index has the width of the round count (one bit at LANES = 4).
+     - ``make bench-lanes`` at LANES = 2 and 8
