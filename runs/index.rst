@@ -863,3 +863,43 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.2 ECO of commit 653a25f <eco1-653a25f.rst>`_
+   * - bench-quick
+     - 2d608d7 (RTL mends)
+     - ``signoff run --only lock,design,bench`` on the mended RTL with release 1.1's twelve runs: 16 of 16, latency 10,911 cycles
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - bench-mends
+     - 27398b3 (new tests, on the RTL of 2d608d7 and 6c2d854)
+     - new abort and frame error checks and ``make bench-lanes``: fail on 6c2d854 (before the mends), pass on 2d608d7; bench 16 of 16, coverage lines 99.6% and branches 99.4%, mutants 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - clean-2d608d7
+     - 2d608d7
+     - clean ``make final gds``, stopped at the tree repair: the ``tone_tready`` port buffer legalized 232 um south of its row, -469.6 ps after the tree repair
+     - -469.6 (tree repair)
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - ci-86ed63a
+     - 86ed63a
+     - CI from a clean clone with an empty home, beside the flow of clean-2e5d133: 23.2 minutes (1,389 s), passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
