@@ -66,25 +66,20 @@ SIGNOFF_ARGS ?= --record
 OWN_JOBS ?= 2
 SIGNOFF_LOGS = build/signoff/logs
 GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
-SIGNOFF_GROUP_run = signoff-run
-SIGNOFF_GROUP_own = -j $(OWN_JOBS) --output-sync=line signoff-own
-SIGNOFF_GROUP_views = signoff-views
-SIGNOFF_PHASES = "run own views"
+SIGNOFF_GROUPS = run own views
+SIGNOFF_TARGETS_run = signoff-run
+SIGNOFF_TARGETS_own = -j $(OWN_JOBS) --output-sync=line signoff-own
+SIGNOFF_TARGETS_views = signoff-views
 signoff: final gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
+	pids=""; \
+	$(foreach group,$(SIGNOFF_GROUPS),$(GROUP_TIME) $(MAKE) --no-print-directory $(SIGNOFF_TARGETS_$(group)) > $(SIGNOFF_LOGS)/$(group).log 2>&1 & pids="$$pids $(group):$$!"; ) \
 	status=0; \
-	for phase in $(SIGNOFF_PHASES); do \
-	  pids=""; \
-	  for group in $$phase; do \
-	    eval "arguments=\$$SIGNOFF_GROUP_$$group"; \
-	    $(GROUP_TIME) $(MAKE) --no-print-directory $$arguments > $(SIGNOFF_LOGS)/$$group.log 2>&1 & pids="$$pids $$group:$$!"; \
-	  done; \
-	  for entry in $$pids; do \
-	    group=$${entry%%:*}; wait $${entry#*:}; result=$$?; \
-	    if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
-	    else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
-	  done; \
+	for entry in $$pids; do \
+	  group=$${entry%%:*}; wait $${entry#*:}; result=$$?; \
+	  if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
+	  else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
 	done; \
 	kill $$sampler; \
 	echo "signoff: peak memory in use $$(sort -n -k2 $(SIGNOFF_LOGS)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
