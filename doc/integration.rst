@@ -18,7 +18,17 @@ estimator) derives its floorplan, power grid and clocking. Each figure below
 names the run that produced it, as recorded in ``runs/``, or the file it comes
 from.
 
-The current layout is that of build clean-ea7d6ec, a clean clone of commit
+Release 1.2 adds CONFIG.FRAME_TLAST (bit 4) and reads ID 0x5243_4502 (see
+the interface specification, Registers and Tone stream). Its pins, outline,
+grid, bumps, UPF and SDC are those of release 1.1, and its layout is new
+(build clean-2e5d133), so its netlist, parasitics, timing views, LEF
+obstructions and GDS differ. That layout is not signed off: its sign-off
+run signoff-12 misses setup at the slow corner by 3.3 ps on ``tap_tready``
+into the output unit's registers. Hand it to the chip only once a sign-off
+passes. Until then the figures below are those of release 1.1, whose layout
+follows.
+
+The signed-off layout is that of build clean-ea7d6ec, a clean clone of commit
 ea7d6ec built by one ``make signoff``. Its sign-off run signoff-11 passed
 all 28 checks, as summarized in `Sign-off at the ports`_, and its release
 run release-1.1 passed the release bars, so it is release 1.1. Its hand-off

@@ -903,3 +903,33 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - clean-2e5d133
+     - 2e5d133
+     - clean ``make final gds``, 167.8 minutes: tree repair -73.8 ps, global route -50.6 ps, detailed route 0 markers, routed ECO one round with 0 markers, final setup -2.2 ps and hold +8.0 ps in func mode
+     - -50.6 (global route)
+     - -5.7 (global route)
+     - +8.0 ps (final, func)
+     - 0 (global route)
+     - 0
+     - 16,465
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - signoff-groups-27ef1b3
+     - 27ef1b3 (clean-2e5d133's build moved in)
+     - ``make signoff``: every group ran ``make test`` (unset shell variables), stopped after a minute; nothing of the layout was rebuilt
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - signoff-12
+     - 968691f (clean-2e5d133's final database)
+     - ``signoff run --record``: SIGNOFF FAIL, 27 passed, slack failed: setup -3.3 ps at SS in func and off (33 endpoints, -42.4 ps); own checks and views passed; 65.3 minutes for the three groups
+     - -3.3 (sign-off, SS)
+     - -0.04
+     - +8.0 ps (FF, into an SRAM, est.)
+     -
+     - 0
+     - 16,465
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_

@@ -10,7 +10,7 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-ea7d6ec (run clean-ea7d6ec): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build clean-2e5d133 (run clean-2e5d133): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Releases
 
@@ -20,7 +20,17 @@ the controller sits on a switched supply.
 | 1.1 | ea7d6ec | clean-ea7d6ec | signoff-11 | release-1.1 | `runs/clean-ea7d6ec.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
-rebuild its layout, views and sign-off. Release 1.1 adds spare cells for
+rebuild its layout, views and sign-off.
+
+Release 1.2 (the frame TLAST mode, CONFIG.FRAME_TLAST and ID 0x5243_4502,
+with four mends of its RTL) is laid out but not signed off, and it is not
+released. Its layout is build clean-2e5d133, and its sign-off run
+signoff-12 misses setup at SS by 3.3 ps (see below and `signoff/pending`).
+Release 1.1 stays the latest signed-off release. The metal-only ECO that
+first made the frame TLAST change on release 1.1's layout (`eco/`,
+`signoff/umbrine_rce_eco1.toml`, record `runs/eco1-653a25f.rst`) runs at
+commit 819e1ab. It carries the RTL before the mends, it is not a release,
+and later commits leave it out of the build and CI. Release 1.1 adds spare cells for
 metal-only changes, the tree-stage and tie-cell fixes, early timing views
 for hold at the chip level, and a routed ECO that repairs slew on its own
 route. Its synthesized netlist equals those of builds clean-698f630 and
@@ -28,59 +38,78 @@ clean-e90ddf2 once the synthesis folder's name is masked.
 
 ## Targets and results
 
-The current layout is signed off. One `make signoff` from a clean clone of
-commit ea7d6ec with an empty build folder (build clean-ea7d6ec) ran from
-synthesis to the GDS, the whole sign-off, the project's own checks and the
-hand-off views. Its `signoff run --record` (run signoff-11, every mode at
-every corner) gave SIGNOFF PASS with 28 checks passed. The own checks and
-the hand-off views passed, and `signoff run --release` on the same layout
-(run release-1.1) passed the release bars. The figures below come from
-that make (record `runs/clean-ea7d6ec.rst`). Commits after ea7d6ec change
-the clock report's printout, the mutant proofs, documents and records, and
-none of the flow's or the RTL's files.
+Release 1.2 is not signed off. Its layout comes from `make final gds` in a
+clean clone of commit 2e5d133 with an empty build folder (build
+clean-2e5d133, 167.8 minutes). `make signoff` in a clean clone of commit
+968691f, with that build folder moved in, rebuilt nothing of the layout
+(968691f changes no file that the flow reads) and ran sign-off, the own
+checks and the hand-off views side by side in 65.3 minutes. Its `signoff
+run --record` (run signoff-12, every mode at every corner) gave SIGNOFF FAIL
+with 27 checks passed and one failed: setup at SS in func and off mode,
+-3.3 ps on `tap_tready` into the output unit's registers (33 endpoints,
+-42.4 ps in all). The own checks and the hand-off views passed. The release
+bars were not run. The record is `runs/clean-2e5d133.rst`, and the
+figures of release 1.1 are from build clean-ea7d6ec (signoff-11, record
+`runs/clean-ea7d6ec.rst`).
 
 Paths that touch `fakeram_256x128` are timed with its typical-only view and
 twice the cell derate (10%), and its power is what its Liberty and the
 macro power of the sign-off configuration state. Figures that rest on that
 model are marked as estimates (est.).
 
-| Target | Requirement | Measured on clean-ea7d6ec | Run |
+| Target | Requirement | Release 1.2 layout, clean-2e5d133 (signoff-12) | Release 1.1, clean-ea7d6ec (signoff-11) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +8.8 ps (`tap_tready` to `u_core/u_output/tap_tdata[103]`); output budgets +27.4 ps (`u_aon/dom_clamp_n` to `tap_tdata[100]`); paths through the SRAMs +73.1 ps (est.) | signoff-11 |
-| Hold at every corner | slack >= 0 | +12.0 ps at FF (`u_core/g_lane[1].u_butterfly/u_re_by_im/difference_q[4]` to the SI of `u_re_by_re/difference_q[5]`), +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps at FF; paths into the SRAMs +12.1 ps at FF (est.) | signoff-11 |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps at any corner, worst 304.5 ps at SS (`u_core/u_crossbar/_5140_/B1`); capacitance worst 12.99 fF against 23.04 fF | signoff-11 |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | 0 of 12,529 register clock pins over (worst 47.4 ps at TT); `clk` port registers within 18.8, 16.7 and 15.4 ps of the mean at SS, TT and FF against 44.4 ps | signoff-11 |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles | signoff-11 |
-| Cells (the specification's estimate) | about 50,000 | 114,734 after synthesis (2.3 times); the size is set by the function, not padded | signoff-11 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0381e5 (103,807); the 1,300 spare cells are added after synthesis and do not count | signoff-11 |
-| SLVT share | at most 25% of cells | 20.7% after the routed ECO | clean-ea7d6ec |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,494 um2 with 147 um2 of spares | signoff-11 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.16%, VSS 1.16%, VDD_AON 0.71% (est.); own analysis under the workload: VDD_SW 2.35% (14.8 mV), VDD_AON 1.05%, VSS 2.47% (est.) | signoff-11, clean-ea7d6ec |
-| Power under the workload | recorded | 83.4 mW at TT over the overlap window, 31.1 mW of it the SRAMs (est.) | signoff-11 |
-| Testbench on RTL and netlists | every run passes | bench 15 of 15; gatesim 22 of 22 | signoff-11 |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; of the four survivors, three are proved equivalent at the ports by `make prove-mutants` (run proofs2) and one is not (see Open) | signoff-11 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.4% (run ci-698f630) | signoff-11 |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6, rtl 7 of 7 (9 of 12,651 register next states rest on random cycles) | signoff-11 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check on database and netlist (52 always-on spares among the always-on cells), four-state power and reset simulations and scan shift (9 chains, 100 spare flip-flops set apart) pass, each failure case caught | signoff-11, clean-ea7d6ec |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (164 clamps); the wrong element is caught | clean-ea7d6ec |
-| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units, 1.0% of the 126,836 cells of the final netlist; `make check-spares` passes and catches both planted faults | clean-ea7d6ec |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; routing passes (0 of 126,483 signal nets open) | clean-ea7d6ec, signoff-11 |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | signoff-11 |
-| Hand-off views | read back within 10 ps of flat timing | 450 port checks within 2.6, 3.0 and 3.3 ps and 182 output hold checks within 2.6, 2.8 and 3.2 ps at SS, TT and FF; 13 of 13 planted faults caught | clean-ea7d6ec |
-| Clean `make signoff` | inside one working session | 2.9 hours in all (174.2 minutes): the flow 129.8 minutes to the GDS, then the sign-off, own checks and hand-off views 44.4 minutes side by side | clean-ea7d6ec |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | **missed**: registers -3.3 ps (`tap_tready` to `u_core/u_output/tap_tdata[27]`, 33 endpoints); output budgets +38.2 ps | registers +8.8 ps; output budgets +27.4 ps; paths through the SRAMs +73.1 ps (est.) |
+| Hold at every corner | slack >= 0 | +8.0 ps at FF (into an SRAM, est.), +19.5 ps at TT, +29.0 ps at SS; output hold +35.5 ps at FF | +12.0 ps at FF, +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps, worst 295.8 ps at SS (`u_core/_6622_/B`); capacitance worst 10.65 fF against 23.04 fF | worst 304.5 ps; 12.99 fF |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | worst 44.5 ps at TT; `clk` port registers within 38.8, 30.3 and 25.8 ps of the mean at SS, TT and FF against 44.4 ps | 47.4 ps; 18.8, 16.7 and 15.4 ps |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles (19,763 at LANES = 2 and 7,256 at 8, `make bench-lanes`) | 10,911 cycles |
+| Cells (the specification's estimate) | about 50,000 | 114,361 after synthesis; the size is set by the function, not padded | 114,734 |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0352e5; the 1,300 spare cells are added after synthesis and do not count | 1.0381e5 |
+| SLVT share | at most 25% of cells | 21.0% after the routed ECO's flavour rounds | 20.7% |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,465 um2 | the same outline, cell area 16,494 um2 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps under the workload: VDD_SW 2.36%, VDD_AON 1.15%, VSS 2.21% (est.) | 1.16, 1.16, 0.71%; own 2.35, 1.05, 2.47% |
+| Power under the workload | recorded | 83.0 mW at TT over the overlap window (est.) | 83.4 mW |
+| Testbench on RTL and netlists | every run passes | bench 16 of 16 items (12 runs); gatesim 24 of 24; `make bench-lanes` at LANES = 2 and 8 | bench 15 of 15; gatesim 22 of 22 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; survivors as in release 1.1 (see Open) | 27 of 30, 19 of 20 |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4% | lines 99.6%, branches 99.4% |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6 (12,445 registers), rtl 7 of 7 (9 of 12,657 register next states on random cycles) | equiv 6 of 6, rtl 7 of 7 |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains, 12,433 flip-flops, 100 spare flip-flops set apart) pass, each failure case caught | the same checks pass |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (165 clamps); the wrong element is caught | passes (164 clamps) |
+| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units; `make check-spares` passes and catches both planted faults | the same |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; 0 of 126,080 signal nets open | the same, 0 of 126,483 open |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | drc and lvs pass |
+| Hand-off views | read back within 10 ps of flat timing | 453 port checks within 3.5, 3.8 and 4.3 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught | within 2.6, 3.0 and 3.3 ps |
+| Clean layout and sign-off | inside one working session | the flow 167.8 minutes to the GDS (beside CI for its first 23 minutes), then the three groups 65.3 minutes | 174.2 minutes in all |
 
 ## What is closed and what is open
 
-The current layout is build clean-ea7d6ec's (signoff-11), signed off and
-released as 1.1.
-The RTL is frozen at commit b75b432, with four later changes whose reasons come
-from sign-off reports (see the plan, RTL freeze).
+The current layout is build clean-2e5d133's, the layout of release 1.2,
+which is not signed off (signoff-12 misses setup by 3.3 ps). Release 1.1,
+build clean-ea7d6ec (signoff-11), is the latest signed-off release.
+The RTL was frozen at commit b75b432, with four later changes whose reasons
+come from sign-off reports (see the plan, RTL freeze), and release 1.2 adds
+the frame TLAST mode and four mends (see the plan, Release 1.2).
 
 Closed:
+- Release 1.2 RTL: the frame TLAST mode, and the mends of an abort against
+  the next frame mark (STATUS.ABORTED, `abort_last`), an abort seen in the
+  cycle that classifies a mark (`abort_mark_q`), a mark with TLAST, which
+  now clears ABORTED, and the transform round index at LANES = 2. The abort
+  and frame error runs sweep the mark against the abort, and `make
+  bench-lanes` runs the testbench at LANES = 2 and 8 with their exact
+  latencies. Each new check fails on the RTL before the mends (run
+  bench-mends). The design review lists the four faults (DR-28 to DR-31).
+- Placement repair moves the cells that it adds to their domain's side of
+  the boundary before legalization. In build clean-2d608d7, stopped at the
+  tree repair, the legalizer had put the always-on output buffer of
+  `tone_tready` 232 um south of its row (-469.6 ps).
+- `make signoff` starts its three groups from make's own lists; at commit
+  27ef1b3 each group ran `make test` instead.
 - Specification, interface, design review table, reference model and the
   integration guide.
-- Full RTL at LANES = 4, bit exact against the model, with a testbench of
-  eleven runs, mutants and line, branch and toggle coverage above their bars.
+- Full RTL, bit exact against the model at LANES = 2, 4 and 8, with a testbench of
+  twelve runs, mutants and line, branch and toggle coverage above their bars.
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, tie cells and spare cells at placement
   repair, clock trees, routing without overflow, a routed ECO that repairs
@@ -152,6 +181,14 @@ Closed:
   clean-ea7d6ec's layout.
 
 Open:
+- Release 1.2 is not signed off: setup at SS misses by 3.3 ps on
+  `tap_tready` into the output unit's registers, whose leaf clocks arrive
+  about 80 ps before the register to which the input budget refers
+  (signoff-12, `signoff/pending`). A scripted ECO on the routed database is
+  the planned fix (record `runs/clean-2e5d133.rst`); it has not been
+  written. The release bars and `make compare-timing` were not run on this
+  layout, and the clock report and the integration guide's layout figures
+  are still those of release 1.1.
 - Four mutant survivors have no test: an unreset smoother after `rst_n`,
   the second smoother's inverted `done`, the controller's clock enable held
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
@@ -210,8 +247,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs two groups side by side (`make -j 4`). The RTL group runs the model
 self-test, the testbench, coverage and mutants through sign-off (`signoff run
---only lock,design,bench,coverage,mutants`) and toggle coverage with its
-failure case. The flow group runs synthesis and the flow through global
+--only lock,design,bench,coverage,mutants`), the testbench at LANES = 2 and 8
+(`make bench-lanes`, which holds each to its exact latency) and toggle
+coverage with its failure case. The flow group runs synthesis and the flow through global
 placement and scan stitching (`3_2_scan`), where each stage stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro,
 an unconnected supply pin or a grid shape joined to nothing
@@ -220,9 +258,10 @@ routed ECO's check, an SDC read before a routed session's extracted wires
 and a clock buffer without a load). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
-commit b49e51b took 15.0 minutes from a clean clone with an empty home,
-alone on the machine (run ci-b49e51b), and 14.6 minutes at 9891da7 (run
-ci-9891da7), against an aim of 20.
+commit 86ed63a took 23.2 minutes from a clean clone with an empty home,
+beside the placement stages of a layout build (run ci-86ed63a), over the aim
+of 20. Alone on the machine, CI of b49e51b took 15.0 minutes (run
+ci-b49e51b), before `bench-lanes` (about two minutes) was added.
 
 `make signoff` builds the rest of the flow (placement repair with the tie
 and spare cells, clock trees, routing, the routed ECO, fill, the final views
