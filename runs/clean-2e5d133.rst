@@ -200,3 +200,6 @@ Open
 * The release bars and ``make compare-timing`` were not run on this layout.
 * The worst hold at FF (+8.0 ps) is into an SRAM, whose view is typical
   only (estimate).
+* ``make prove-mutants`` on the release 1.2 RTL (run proofs-1.2) gave the
+  verdicts of proofs2: three survivors proved equivalent at the ports, the
+  unreset smoother not. ``make prove-mutants-fail`` passed.

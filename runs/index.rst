@@ -933,3 +933,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 0
      - 16,465
      - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - proofs-1.2
+     - 2d061fb (release 1.2 RTL)
+     - ``make prove-mutants``: scan clamp gate, clock enable and inverted ``done`` proved, the unreset smoother not (same verdicts as proofs2); ``make prove-mutants-fail`` passes, each case failing as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
