@@ -102,9 +102,12 @@ The worst setup path is the one of release 1.1, ``tap_tready`` into the
 output unit's ``tap_tdata`` registers through 13 cells, all SLVT after the
 routed ECO. The input budget of 360 ps counts from the clock arrival of the
 register to which the port budgets refer (``b_im_scaled_q[0]`` of lane 0,
-530.8 ps at SS), and the capture register ``tap_tdata[27]`` is clocked at
-450.1 ps, 80.7 ps earlier. The output unit's registers sit within the port
-skew limit of the mean (38.8 ps at SS), but on the early side of it.
+530.8 ps at SS with the late derate), and the capture register
+``tap_tdata[27]`` is clocked at 450.1 ps with the early derate, 80.7 ps
+earlier in the flow's report and 81.8 ps in sign-off's. Sign-off's port
+skew check passes: the largest distance from the ``clk`` mean is 38.8 ps at
+SS (``tap_tdata[61]``, on the late side). How far the early registers of
+the output unit lie from the mean without the derates was not read.
 
 Sign-off
 --------
@@ -192,7 +195,8 @@ Open
 
 * Setup at SS misses by 3.3 ps on ``tap_tready`` into the output unit's
   registers. Release 1.1 met the same path with +8.8 ps; here the capture
-  registers' leaves came out 80 ps ahead of the budget's reference. A
+  register's clock comes 81.8 ps before the budget's reference in the
+  timed path (derates included). A
   scripted ECO on the routed database that delays the leaf clocks of the
   ``tap_tdata`` registers, within the port skew limit and the output setup
   slack (+38.2 ps), or sizes the path's last stages, is the next step. It

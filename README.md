@@ -22,6 +22,11 @@ the controller sits on a switched supply.
 A release is named by its commit: check it out and run `make signoff` to
 rebuild its layout, views and sign-off.
 
+Release 1.1 adds spare cells for metal-only changes, the tree-stage and
+tie-cell fixes, early timing views for hold at the chip level, and a routed
+ECO that repairs slew on its own route. Its synthesized netlist equals those of builds clean-698f630 and
+clean-e90ddf2 once the synthesis folder's name is masked.
+
 Release 1.2 (the frame TLAST mode, CONFIG.FRAME_TLAST and ID 0x5243_4502,
 with four mends of its RTL) is laid out but not signed off, and it is not
 released. Its layout is build clean-2e5d133, and its sign-off run
@@ -30,11 +35,7 @@ Release 1.1 stays the latest signed-off release. The metal-only ECO that
 first made the frame TLAST change on release 1.1's layout (`eco/`,
 `signoff/umbrine_rce_eco1.toml`, record `runs/eco1-653a25f.rst`) runs at
 commit 819e1ab. It carries the RTL before the mends, it is not a release,
-and later commits leave it out of the build and CI. Release 1.1 adds spare cells for
-metal-only changes, the tree-stage and tie-cell fixes, early timing views
-for hold at the chip level, and a routed ECO that repairs slew on its own
-route. Its synthesized netlist equals those of builds clean-698f630 and
-clean-e90ddf2 once the synthesis folder's name is masked.
+and later commits leave it out of the build and CI.
 
 ## Targets and results
 
@@ -182,9 +183,10 @@ Closed:
 
 Open:
 - Release 1.2 is not signed off: setup at SS misses by 3.3 ps on
-  `tap_tready` into the output unit's registers, whose leaf clocks arrive
-  about 80 ps before the register to which the input budget refers
-  (signoff-12, `signoff/pending`). A scripted ECO on the routed database is
+  `tap_tready` into the output unit's registers. In the timed path the
+  capture register's clock (early derate) arrives 81.8 ps before that of
+  the register to which the input budget refers (late derate), where
+  release 1.1 had +8.8 ps on the same path (signoff-12, `signoff/pending`). A scripted ECO on the routed database is
   the planned fix (record `runs/clean-2e5d133.rst`); it has not been
   written. The release bars and `make compare-timing` were not run on this
   layout, and the clock report and the integration guide's layout figures
