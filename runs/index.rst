@@ -943,3 +943,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - ci-e07c364
+     - e07c364
+     - CI from a clean clone with an empty home, alone on the machine, 17.7 minutes (1,061 s), passed; toggle coverage 92.5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_

@@ -73,7 +73,7 @@ model are marked as estimates (est.).
 | Power under the workload | recorded | 83.0 mW at TT over the overlap window (est.) | 83.4 mW |
 | Testbench on RTL and netlists | every run passes | bench 16 of 16 items (12 runs); gatesim 24 of 24; `make bench-lanes` at LANES = 2 and 8 | bench 15 of 15; gatesim 22 of 22 |
 | Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; survivors as in release 1.1 (see Open) | 27 of 30, 19 of 20 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4% | lines 99.6%, branches 99.4% |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.5% (run ci-e07c364) | lines 99.6%, branches 99.4%; toggles 92.4% |
 | Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6 (12,445 registers), rtl 7 of 7 (9 of 12,657 register next states on random cycles) | equiv 6 of 6, rtl 7 of 7 |
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains, 12,433 flip-flops, 100 spare flip-flops set apart) pass, each failure case caught | the same checks pass |
 | UPF against the layout | the project's check passes, and fails on a wrong element | passes (165 clamps); the wrong element is caught | passes (164 clamps) |
@@ -260,10 +260,10 @@ routed ECO's check, an SDC read before a routed session's extracted wires
 and a clock buffer without a load). On that database it then runs the floorplan and scan
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
-commit 86ed63a took 23.2 minutes from a clean clone with an empty home,
-beside the placement stages of a layout build (run ci-86ed63a), over the aim
-of 20. Alone on the machine, CI of b49e51b took 15.0 minutes (run
-ci-b49e51b), before `bench-lanes` (about two minutes) was added.
+commit e07c364 took 17.7 minutes from a clean clone with an empty home,
+alone on the machine (run ci-e07c364), against an aim of 20, and 23.2
+minutes at 86ed63a beside the placement stages of a layout build (run
+ci-86ed63a).
 
 `make signoff` builds the rest of the flow (placement repair with the tie
 and spare cells, clock trees, routing, the routed ECO, fill, the final views
