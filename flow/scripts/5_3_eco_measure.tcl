@@ -125,6 +125,101 @@ set eco_hold_floor 10
 # sign-off read -0.6 ps on it (runs signoff-3a and compare-timing), so the
 # swaps leave room for the difference between the two timers.
 set eco_setup_target 5
+
+# Delay the clock leaves of early capture registers on input paths
+# Input budgets count from the clock of the register nearest the clk mean, so
+# a capture register clocked ahead of the mean loses that lead from its
+# budget. In build clean-2e5d133 the tap_tready paths into the output unit's
+# tap_tdata registers, every cell SLVT after this stage, missed setup by
+# 2.2 ps in the flow and by 3.3 ps at sign-off (run signoff-12), where the
+# failing registers were clocked up to 14.0 ps ahead of the mean at SS. Each
+# clock leaf buffer that drives the capture register of an input path under
+# the swaps' target becomes its RVT twin, of the same footprint and pins,
+# which delays its registers without a wire change. On the routed ECO's
+# database of that build, 13 leaves (BUFx8) took the worst setup slack from
+# -2.2 to +6.1 ps and left hold at +8.0 ps (run leaf-probe). A leaf goes
+# back to its flavour if one of its registers then has hold slack under the
+# floor or arrives later than the port window after the clk mean at the slow
+# corner (the window of the tree repair stage), and every leaf goes back if
+# the worst setup slack got worse.
+set leaf_flavour R
+set port_skew_margin 15
+set port_window [expr {0.05 * [get_property [get_clocks clk] period] - $port_skew_margin}]
+proc leaf_buffer {cell} {
+  # The clock buffer that drives a register's clock pin, or ""
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set driver [clock_driver [sta::sta_to_db_net [get_nets -of_objects $pin]]]
+    if {$driver ne "" && [[$driver getMaster] getName] in $::clock_buffers} {
+      return $driver
+    }
+  }
+  return ""
+}
+proc leaf_sinks {leaf} {
+  # The cells that a clock leaf buffer drives
+  set out [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == output"]
+  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]]
+}
+set leaf_setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set leaves {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_target] {
+  set pin [get_property $end endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set leaf [leaf_buffer [get_cells -of_objects $pin]]
+  if {$leaf ne "" && ![dict exists $leaves [$leaf getName]]} {
+    set other [flavour_twin $leaf $leaf_flavour]
+    if {$other ne ""} {
+      dict set leaves [$leaf getName] [list $leaf $other [$leaf getMaster]]
+    }
+  }
+}
+dict for {name item} $leaves {
+  lassign $item leaf other
+  $leaf swapMaster $other
+}
+lassign [::clock_arrival::measure clk] - arrivals means
+set clk_mean_slow [expr {[dict get $means slow] * 1e12}]
+set late_pins {}
+dict for {pin corners} $arrivals {
+  if {[dict get $corners slow] * 1e12 - $clk_mean_slow > $port_window} {
+    dict set late_pins [sta::get_full_name [$pin instance]] 1
+  }
+}
+set leaves_back 0
+dict for {name item} $leaves {
+  lassign $item leaf other master
+  foreach cell [leaf_sinks $leaf] {
+    if {[worst_pin_slack $cell min] < $eco_hold_floor || [dict exists $late_pins [sta::get_full_name $cell]]} {
+      $leaf swapMaster $master
+      dict unset leaves $name
+      incr leaves_back
+      break
+    }
+  }
+}
+set leaf_setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$leaf_setup_after < $leaf_setup_before} {
+  dict for {name item} $leaves {
+    lassign $item leaf other master
+    $leaf swapMaster $master
+  }
+  puts [format "flow: clock leaves to %sVT took the worst setup slack from %.1f to %.1f ps, so all %d went back" \
+    $leaf_flavour $leaf_setup_before $leaf_setup_after [dict size $leaves]]
+  set leaves {}
+}
+dict for {name item} $leaves {
+  lassign $item leaf other
+  lappend swapped [list $leaf $other]
+}
+puts [format "flow: %d clock leaves of capture registers on input paths under %.1f ps swapped to %sVT, %d left as they were, setup %.1f to %.1f ps, hold %.1f ps" \
+  [dict size $leaves] $eco_setup_target $leaf_flavour $leaves_back $leaf_setup_before \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set counts [vt_counts]
 set slvt_cells [dict get $counts SL]
 set slvt_cap [expr {int(($slvt_limit - 0.005) * [dict get $counts total])}]
