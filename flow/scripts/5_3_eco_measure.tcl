@@ -132,16 +132,25 @@ set eco_setup_target 5
 # budget. In build clean-2e5d133 the tap_tready paths into the output unit's
 # tap_tdata registers, every cell SLVT after this stage, missed setup by
 # 2.2 ps in the flow and by 3.3 ps at sign-off (run signoff-12), where the
-# failing registers were clocked up to 14.0 ps ahead of the mean at SS. Each
-# clock leaf buffer that drives the capture register of an input path under
-# the swaps' target becomes its RVT twin, of the same footprint and pins,
-# which delays its registers without a wire change. On the routed ECO's
-# database of that build, 13 leaves (BUFx8) took the worst setup slack from
-# -2.2 to +6.1 ps and left hold at +8.0 ps (run leaf-probe). A leaf goes
-# back to its flavour if one of its registers then has hold slack under the
-# floor or arrives later than the port window after the clk mean at the slow
-# corner (the window of the tree repair stage), and every leaf goes back if
-# the worst setup slack got worse.
+# failing registers were clocked up to 14.0 ps ahead of the mean at SS.
+# Each clock leaf buffer that drives only flip-flops (and the tree builder's
+# dummy loads), one of them the capture register of an input path under the
+# swaps' target, becomes its RVT twin, of the same footprint and pins, which
+# delays its registers without a wire change. On the routed ECO's database
+# of that build, 13 such leaves (BUFx8) took the worst setup slack from -2.2
+# to +6.1 ps and left hold at +8.0 ps (run leaf-probe).
+# A leaf goes back to its flavour if a path that its registers launch falls
+# under the target, or if one of its registers then arrives later than the
+# port window after the clk mean at the slow corner (the window of the tree
+# repair stage), and every leaf goes back if the worst setup slack got worse.
+# Hold is not judged here: the flavour rounds below and the ECO session's
+# hold repair take the registers' hold to their margin, as they do for the
+# rest of the design.
+# Arrivals are computed afresh after each swap and after the clock
+# measurement. Updated incrementally, the worst setup slack read -989.5 ps
+# after a first version of this step (build rel-04fdd51) and -1,550.0 ps
+# after 30 swaps read one at a time (run leaf-probe), where the same 30
+# swaps with arrivals computed afresh read -23.4 ps.
 set leaf_flavour R
 set port_skew_margin 15
 set port_window [expr {0.05 * [get_property [get_clocks clk] period] - $port_skew_margin}]
@@ -159,9 +168,45 @@ proc leaf_buffer {cell} {
   return ""
 }
 proc leaf_sinks {leaf} {
-  # The cells that a clock leaf buffer drives
+  # The flip-flops that a clock leaf buffer drives, or "" if it drives a clock
+  # gate, a macro or any other cell but the tree builder's dummy loads, whose
+  # outputs drive nothing
   set out [get_pins -of_objects [get_cells [$leaf getName]] -filter "direction == output"]
-  return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]]
+  set sinks {}
+  foreach cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} {
+      return ""
+    }
+    if {[$master isSequential]} {
+      lappend sinks $cell
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return ""
+      }
+    }
+  }
+  return $sinks
+}
+proc launch_slack {cell} {
+  # The worst setup slack of the paths that a register launches
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc swap_leaf {leaf master} {
+  # Swap a leaf and return the worst setup slack, read at once
+  $leaf swapMaster $master
+  sta::arrivals_invalid
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 set leaf_setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set leaves {}
@@ -179,9 +224,29 @@ foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -gr
     }
   }
 }
+set leaves_found [dict size $leaves]
+set leaves_back 0
 dict for {name item} $leaves {
-  lassign $item leaf other
-  $leaf swapMaster $other
+  lassign $item leaf other master
+  set sinks [leaf_sinks $leaf]
+  if {![llength $sinks]} {
+    dict unset leaves $name
+    continue
+  }
+  set before {}
+  foreach cell $sinks {
+    dict set before [sta::get_full_name $cell] [launch_slack $cell]
+  }
+  puts [format "flow: leaf %s, %d registers, to %sVT: setup %.1f ps" $name [llength $sinks] $leaf_flavour [swap_leaf $leaf $other]]
+  foreach cell $sinks {
+    set after [launch_slack $cell]
+    if {$after < $eco_setup_target && $after < [dict get $before [sta::get_full_name $cell]]} {
+      swap_leaf $leaf $master
+      dict unset leaves $name
+      incr leaves_back
+      break
+    }
+  }
 }
 lassign [::clock_arrival::measure clk] - arrivals means
 set clk_mean_slow [expr {[dict get $means slow] * 1e12}]
@@ -191,23 +256,23 @@ dict for {pin corners} $arrivals {
     dict set late_pins [sta::get_full_name [$pin instance]] 1
   }
 }
-set leaves_back 0
 dict for {name item} $leaves {
   lassign $item leaf other master
   foreach cell [leaf_sinks $leaf] {
-    if {[worst_pin_slack $cell min] < $eco_hold_floor || [dict exists $late_pins [sta::get_full_name $cell]]} {
-      $leaf swapMaster $master
+    if {[dict exists $late_pins [sta::get_full_name $cell]]} {
+      swap_leaf $leaf $master
       dict unset leaves $name
       incr leaves_back
       break
     }
   }
 }
+sta::arrivals_invalid
 set leaf_setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$leaf_setup_after < $leaf_setup_before} {
   dict for {name item} $leaves {
     lassign $item leaf other master
-    $leaf swapMaster $master
+    swap_leaf $leaf $master
   }
   puts [format "flow: clock leaves to %sVT took the worst setup slack from %.1f to %.1f ps, so all %d went back" \
     $leaf_flavour $leaf_setup_before $leaf_setup_after [dict size $leaves]]
@@ -217,8 +282,8 @@ dict for {name item} $leaves {
   lassign $item leaf other
   lappend swapped [list $leaf $other]
 }
-puts [format "flow: %d clock leaves of capture registers on input paths under %.1f ps swapped to %sVT, %d left as they were, setup %.1f to %.1f ps, hold %.1f ps" \
-  [dict size $leaves] $eco_setup_target $leaf_flavour $leaves_back $leaf_setup_before \
+puts [format "flow: %d of %d clock leaves of capture registers on input paths under %.1f ps swapped to %sVT, %d back, setup %.1f to %.1f ps, hold %.1f ps" \
+  [dict size $leaves] $leaves_found $eco_setup_target $leaf_flavour $leaves_back $leaf_setup_before \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set counts [vt_counts]
 set slvt_cells [dict get $counts SL]
