@@ -21,14 +21,25 @@ from.
 Release 1.2 adds CONFIG.FRAME_TLAST (bit 4) and reads ID 0x5243_4502 (see
 the interface specification, Registers and Tone stream). Its pins, outline,
 grid, bumps, UPF and SDC are those of release 1.1, and its layout is new
-(build clean-2e5d133), so its netlist, parasitics, timing views, LEF
-obstructions and GDS differ. That layout is not signed off: its sign-off
-run signoff-12 misses setup at the slow corner by 3.3 ps on ``tap_tready``
-into the output unit's registers. Hand it to the chip only once a sign-off
-passes. Until then the figures below are those of release 1.1, whose layout
-follows.
+(build rel-678cdf0, record ``runs/rel-678cdf0.rst``), so its netlist,
+parasitics, timing views, LEF obstructions and GDS differ. Its sign-off run
+signoff-13 (commit 850687d) passed all 28 checks. On that layout: setup
++2.8 ps and output setup +38.5 ps at SS, hold +8.1 ps at FF (into an SRAM,
+est.), output hold +35.5 ps at FF; ``clk`` port registers within 38.4, 30.0
+and 25.5 ps of the mean at SS, TT and FF (limit 44.4 ps), ``aclk`` port
+registers within 3.8 ps; static drop 1.17% on ``VDD_SW``, 1.25% on ``VSS``
+and 0.78% on ``VDD_AON`` in sign-off, and 2.35%, 2.21% and 1.15% in the own
+maps under the workload (est.); nine scan chains of 1,542 (eight switched)
+and 97 (always-on) flip-flops, 100 spare flip-flops set apart; 165 clamps;
+and the hand-off views read back within 3.5, 3.8 and 4.4 ps of flat timing
+for 453 port checks and within 3.5, 3.5 and 4.1 ps for 183 output hold
+checks at SS, TT and FF. Its views' sizes and checksums are in its record.
+The clock report below is release 1.2's. The other tables further down in
+this guide that come from a final layout (IR drop, the chains, the port
+budgets' slack and the views' read-back) still give release 1.1's layout,
+described next; release 1.2's figures for them are the ones above.
 
-The signed-off layout is that of build clean-ea7d6ec, a clean clone of commit
+Release 1.1's layout is that of build clean-ea7d6ec, a clean clone of commit
 ea7d6ec built by one ``make signoff``. Its sign-off run signoff-11 passed
 all 28 checks, as summarized in `Sign-off at the ports`_, and its release
 run release-1.1 passed the release bars, so it is release 1.1. Its hand-off
@@ -496,7 +507,7 @@ your chip adds between the ``clk`` and ``aclk`` pins is charged to those
 crossing paths. Inside the block, a buffer chain at the ``aclk`` root delays
 the ``aclk`` tree so that its mean arrival follows that of ``clk``.
 
-.. list-table:: Insertion delay from the clock pin to the registers, func mode, extracted (run clock-report-ea7d6ec)
+.. list-table:: Insertion delay from the clock pin to the registers, func mode, extracted, release 1.2 (run clock-report-850687d)
    :header-rows: 1
    :widths: 12 26 10 26 10 16
 
@@ -507,43 +518,46 @@ the ``aclk`` tree so that its mean arrival follows that of ``clk``.
      - ``aclk`` skew (ps)
      - ``aclk`` mean after ``clk`` mean (ps)
    * - SS
-     - 418.9 / 448.9 / 540.3
-     - 121.4
-     - 491.0 / 493.9 / 573.3
-     - 82.4
-     - 45.0
+     - 458.7 / 497.1 / 556.2
+     - 97.4
+     - 530.0 / 532.1 / 617.2
+     - 87.2
+     - 35.0
    * - TT
-     - 316.3 / 342.3 / 415.0
-     - 98.7
-     - 368.3 / 371.0 / 435.6
-     - 67.3
-     - 28.7
+     - 350.2 / 379.0 / 422.6
+     - 72.4
+     - 398.1 / 399.9 / 469.9
+     - 71.8
+     - 20.9
    * - FF
-     - 259.0 / 282.5 / 344.1
-     - 85.1
-     - 301.9 / 304.4 / 360.5
-     - 58.6
-     - 21.9
+     - 289.3 / 312.8 / 348.5
+     - 59.2
+     - 327.2 / 329.0 / 390.1
+     - 63.0
+     - 16.2
 
-Run clock-report-ea7d6ec is ``make clock-report``'s script on clean-ea7d6ec's
-final database and SPEF, the layout of sign-off run signoff-11. The ``clk``
-tree reaches 12,429 registers and the ``aclk`` tree 100, the spare
+Run clock-report-850687d is ``make clock-report``'s script on rel-678cdf0's
+final database and SPEF, the layout of sign-off run signoff-13. The ``clk``
+tree reaches 12,432 registers and the ``aclk`` tree 104, the spare
 flip-flops included (96 and 4). The off mode gives the same figures. In the
-shift mode the report counts 7,980 ``clk`` registers, with mean arrivals of
-445.4, 340.1 and 281.1 ps at SS, TT and FF. Every ``clk`` port register lies
-within 18.8 ps of the mean at SS (below). The ``aclk`` skew is 82.4 ps at
-SS, against 4.6 ps on clean-698f630's layout, whose ``aclk`` tree had no
-spare flip-flops. Without the spares it is 6.6, 5.5 and 4.8 ps at SS, TT and
-FF. The maximum is one always-on spare, ``spare_aon_00_flop``, placed by the
-clamps about 215 um south of the controller and clocked through one
-repeater (573.3 ps at SS). It has no data path until an ECO wires it, and
-such an ECO must time it with that latency. Every ``aclk`` port register
-lies within 3.7 ps of the ``aclk`` mean.
+shift mode the report counts 7,982 ``clk`` registers, with mean arrivals of
+492.3, 375.0 and 309.6 ps at SS, TT and FF. Every ``clk`` port register lies
+within 38.4 ps of the mean at SS (``tap_tdata[61]``, on the late side), 30.0
+ps at TT and 25.5 ps at FF, against 44.4 ps. Without the spares the
+``aclk`` skew is 5.9, 4.7 and 4.1 ps at SS, TT and FF. The maximum is one
+always-on spare, ``spare_aon_00_flop``, placed by the clamps south of the
+controller and clocked through one repeater (617.2 ps at SS). It has no
+data path until an ECO wires it, and such an ECO must time it with that
+latency. Every ``aclk`` port register lies within 3.8 ps of the ``aclk``
+mean.
 
 The report's own check passes: no pin of either tree exceeds 60 ps at TT
-(the worst is 55.2 ps, at the input of a leaf buffer of a smoother's gated
+(the worst is 58.4 ps, at the input of a buffer of an ingress unit's gated
 tree). Sign-off's limit of 60 ps at TT on register clock pins passed in run
-signoff-11, the worst at 47.4 ps.
+signoff-13, the worst at 44.5 ps. On release 1.1's layout (run
+clock-report-ea7d6ec) the ``aclk`` skew at SS was 82.4 ps with the spares
+and 6.6 ps without, and the ``clk`` port registers lay within 18.8 ps of
+the mean at SS.
 On clean-698f630's layout (run clock-report-698f630) the ``clk`` means were
 436.9, 332.4 and 273.5 ps.
 
@@ -817,6 +831,14 @@ output setup slack is +27.4 ps at SS (``tap_tdata[100]``, from the clamp enable
 Every ``clk`` port register lies within 5% of the period from the ``clk``
 mean at each corner, the worst by +18.8, +16.7 and +15.4 ps against
 44.4 ps at SS, TT and FF.
+
+Sign-off of rel-678cdf0, release 1.2's layout (run signoff-13), passes
+every check as well. There the worst output setup slack is +38.5 ps at SS
+(``tone_tready``, from ``u_aon/dom_clamp_n``), the worst output hold slack
++35.5 ps at FF (``axil_rvalid``, from ``axil_aresetn``), and the worst input
+path ``tap_tready``, +2.8 ps at SS into ``u_core/u_output/tap_tdata[21]``;
+the ``clk`` port registers lie within 38.4, 30.0 and 25.5 ps of the mean at
+SS, TT and FF.
 
 Inside the block, the worst hold slack is +12.0 ps at FF (a scan input in
 lane 1's multiplier), and the worst slew is 304.5 ps at SS against 320 ps.

@@ -953,3 +953,63 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.2 layout, build clean-2e5d133 <clean-2e5d133.rst>`_
+   * - leaf-probe
+     - 04fdd51, 678cdf0 (clean-2e5d133's databases)
+     - scratch sessions: 13 ``tap_tdata`` clock leaves to RVT on the routed ECO database took setup from -2.2 to +6.1 ps, hold +8.0 ps; on the detailed route database the incremental update read -1,550.0 ps after 30 swaps, and -23.4 ps with arrivals computed afresh, after which the flavour rounds reached -5.0 ps (-11.2 ps without the step)
+     - +6.1 (routed ECO database, flow)
+     -
+     - +8.0 ps
+     -
+     -
+     -
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - rel-04fdd51
+     - 04fdd51 (clean-2e5d133's build moved in)
+     - routed ECO with the first leaf step: the worst setup read -989.5 ps after its swaps, every leaf went back; stopped after the measuring session
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - rel-678cdf0
+     - 678cdf0 (clean-2e5d133's stages up to the detailed route)
+     - ``make final gds`` from the routed ECO on, 67.8 minutes: 33 clock leaves to RVT, flavour rounds -2.9 ps, sizing +6.1 ps, one round with 0 markers; final setup +4.0 ps and hold +8.1 ps in func mode
+     - +4.0 (final, func)
+     - 0
+     - +8.1 ps (final, func)
+     - 0 (global route)
+     - 0
+     - 16,463
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - signoff-13
+     - 850687d (rel-678cdf0's final database)
+     - ``signoff run --record``: SIGNOFF PASS, 28 passed; setup +2.8 ps at SS, hold +8.1 ps at FF (into an SRAM, est.); ``make compare-timing`` within 1.2 ps (func, off); own checks and views passed; 75.0 minutes for the three groups
+     - +2.8 (sign-off, SS)
+     - 0
+     - +8.1 ps (FF, into an SRAM, est.)
+     -
+     - 0
+     - 16,463
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - clock-report-850687d
+     - 850687d (rel-678cdf0's final database)
+     - ``make clock-report``: ``clk`` means 497.1, 379.0 and 312.8 ps at SS, TT and FF, skew 97.4, 72.4 and 59.2 ps; ``aclk`` 35.0, 20.9 and 16.2 ps after ``clk``; port registers within 38.4 ps (``clk``) and 3.8 ps (``aclk``) at SS; worst tree pin slew 58.4 ps at TT. A first try ran twice at once in one folder and its report read the typical logs while they were rewritten; it was run again alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - ci-850687d
+     - 850687d
+     - CI from a clean clone with an empty home, beside the release run release-1.2 and the clock report: 28.8 minutes (1,728 s), passed; toggle coverage 92.5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_

@@ -3,18 +3,18 @@ umbrine_rce,bench_cycles,10911
 umbrine_rce,bench_latency_cycles,10911
 umbrine_rce,bench_overlap_end_ns,7421
 umbrine_rce,bench_overlap_start_ns,6510
-umbrine_rce,cell_area_um2,16465.4
+umbrine_rce,cell_area_um2,16462.8
 umbrine_rce,core_area_um2,50681.3
 umbrine_rce,die_area_um2,51312.9
 umbrine_rce,excepted_endpoints,0
 umbrine_rce,exceptions,5
-umbrine_rce,hold_slack_ns,0.008029
+umbrine_rce,hold_slack_ns,0.008051
 umbrine_rce,period_ns,0.8889
-umbrine_rce,power_mw,83.0445
-umbrine_rce,setup_slack_ns,-0.003288
+umbrine_rce,power_mw,83.0201
+umbrine_rce,setup_slack_ns,0.002828
 umbrine_rce,synth_cells,114361
 umbrine_rce,timed_endpoints,78469
-umbrine_rce,wire_length_um,878612
+umbrine_rce,wire_length_um,878618
 umbrine_rce_eco1,bench_cycles,10911
 umbrine_rce_eco1,bench_latency_cycles,10911
 umbrine_rce_eco1,bench_overlap_end_ns,7421

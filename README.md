@@ -10,7 +10,7 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build clean-2e5d133 (run clean-2e5d133): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build rel-678cdf0 (run rel-678cdf0): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Releases
 
@@ -18,6 +18,7 @@ the controller sits on a switched supply.
 |---|---|---|---|---|---|
 | 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 | release-1.0 | `runs/release-1.0.rst` |
 | 1.1 | ea7d6ec | clean-ea7d6ec | signoff-11 | release-1.1 | `runs/clean-ea7d6ec.rst` |
+| 1.2 | 850687d | rel-678cdf0 (clean-2e5d133's stages up to the detailed route) | signoff-13 | release-1.2 | `runs/rel-678cdf0.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
 rebuild its layout, views and sign-off.
@@ -27,29 +28,34 @@ tie-cell fixes, early timing views for hold at the chip level, and a routed
 ECO that repairs slew on its own route. Its synthesized netlist equals those of builds clean-698f630 and
 clean-e90ddf2 once the synthesis folder's name is masked.
 
-Release 1.2 (the frame TLAST mode, CONFIG.FRAME_TLAST and ID 0x5243_4502,
-with four mends of its RTL) is laid out but not signed off, and it is not
-released. Its layout is build clean-2e5d133, and its sign-off run
-signoff-12 misses setup at SS by 3.3 ps (see below and `signoff/pending`).
-Release 1.1 stays the latest signed-off release. The metal-only ECO that
-first made the frame TLAST change on release 1.1's layout (`eco/`,
-`signoff/umbrine_rce_eco1.toml`, record `runs/eco1-653a25f.rst`) runs at
-commit 819e1ab. It carries the RTL before the mends, it is not a release,
-and later commits leave it out of the build and CI.
+Release 1.2 adds the frame TLAST mode (CONFIG.FRAME_TLAST, ID
+0x5243_4502) and four mends of its RTL: an abort against the next frame
+mark, an abort seen in the cycle that classifies a mark, a mark with TLAST,
+and the transform round index at LANES = 2. Its layout is build
+rel-678cdf0: clean-2e5d133's stages up to the detailed route, from a clean
+clone of commit 2e5d133, and the routed ECO, fill, final stage and GDS made
+again at commit 678cdf0, whose routed ECO delays the clock leaves of early
+capture registers on input paths. Commit 850687d has the same flow files;
+a clean `make signoff` of it from an empty build folder was not run, and
+gives this layout only as far as the stages repeat (clean-ea7d6ec's
+stages up to the routed ECO printed the same figures as clean-e90ddf2's). The metal-only ECO that first made the frame TLAST change on
+release 1.1's layout (`eco/`, `signoff/umbrine_rce_eco1.toml`, record
+`runs/eco1-653a25f.rst`) runs at commit 819e1ab. It carries the RTL before
+the mends, it is not a release, and later commits leave it out of the build
+and CI.
 
 ## Targets and results
 
-Release 1.2 is not signed off. Its layout comes from `make final gds` in a
-clean clone of commit 2e5d133 with an empty build folder (build
-clean-2e5d133, 167.8 minutes). `make signoff` in a clean clone of commit
-968691f, with that build folder moved in, rebuilt nothing of the layout
-(968691f changes no file that the flow reads) and ran sign-off, the own
-checks and the hand-off views side by side in 65.3 minutes. Its `signoff
-run --record` (run signoff-12, every mode at every corner) gave SIGNOFF FAIL
-with 27 checks passed and one failed: setup at SS in func and off mode,
--3.3 ps on `tap_tready` into the output unit's registers (33 endpoints,
--42.4 ps in all). The own checks and the hand-off views passed. The release
-bars were not run. The record is `runs/clean-2e5d133.rst`, and the
+Release 1.2 is signed off. Its layout is build rel-678cdf0 (see
+Releases). `make signoff JOBS=12` in a clean clone of commit 850687d, with
+that build folder moved in, rebuilt nothing of the layout but the GDS
+stream and ran sign-off, the own checks and the hand-off views side by
+side in 75.0 minutes. Its `signoff run --record` (run signoff-13, every
+mode at every corner) gave SIGNOFF PASS with 28 checks passed, and
+`signoff run --release` on the same layout (run release-1.2) judged the
+release bars. The own checks and the hand-off views passed. The record is
+`runs/rel-678cdf0.rst`; build clean-2e5d133, whose sign-off run signoff-12
+missed setup by 3.3 ps, is recorded in `runs/clean-2e5d133.rst`, and the
 figures of release 1.1 are from build clean-ea7d6ec (signoff-11, record
 `runs/clean-ea7d6ec.rst`).
 
@@ -58,18 +64,18 @@ twice the cell derate (10%), and its power is what its Liberty and the
 macro power of the sign-off configuration state. Figures that rest on that
 model are marked as estimates (est.).
 
-| Target | Requirement | Release 1.2 layout, clean-2e5d133 (signoff-12) | Release 1.1, clean-ea7d6ec (signoff-11) |
+| Target | Requirement | Release 1.2, rel-678cdf0 (signoff-13) | Release 1.1, clean-ea7d6ec (signoff-11) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | **missed**: registers -3.3 ps (`tap_tready` to `u_core/u_output/tap_tdata[27]`, 33 endpoints); output budgets +38.2 ps | registers +8.8 ps; output budgets +27.4 ps; paths through the SRAMs +73.1 ps (est.) |
-| Hold at every corner | slack >= 0 | +8.0 ps at FF (into an SRAM, est.), +19.5 ps at TT, +29.0 ps at SS; output hold +35.5 ps at FF | +12.0 ps at FF, +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +2.8 ps (`tap_tready` to `u_core/u_output/tap_tdata[21]`; -3.3 ps on clean-2e5d133 before the leaf delay, signoff-12); output budgets +38.5 ps | registers +8.8 ps; output budgets +27.4 ps; paths through the SRAMs +73.1 ps (est.) |
+| Hold at every corner | slack >= 0 | +8.1 ps at FF (into an SRAM, est.), +17.5 ps at TT, +25.0 ps at SS; output hold +35.5 ps at FF | +12.0 ps at FF, +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps, worst 295.8 ps at SS (`u_core/_6622_/B`); capacitance worst 10.65 fF against 23.04 fF | worst 304.5 ps; 12.99 fF |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | worst 44.5 ps at TT; `clk` port registers within 38.8, 30.3 and 25.8 ps of the mean at SS, TT and FF against 44.4 ps | 47.4 ps; 18.8, 16.7 and 15.4 ps |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | worst 44.5 ps at TT; `clk` port registers within 38.4, 30.0 and 25.5 ps of the mean at SS, TT and FF against 44.4 ps | 47.4 ps; 18.8, 16.7 and 15.4 ps |
 | Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles (19,763 at LANES = 2 and 7,256 at 8, `make bench-lanes`) | 10,911 cycles |
 | Cells (the specification's estimate) | about 50,000 | 114,361 after synthesis; the size is set by the function, not padded | 114,734 |
 | Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0352e5; the 1,300 spare cells are added after synthesis and do not count | 1.0381e5 |
-| SLVT share | at most 25% of cells | 21.0% after the routed ECO's flavour rounds | 20.7% |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,465 um2 | the same outline, cell area 16,494 um2 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps under the workload: VDD_SW 2.36%, VDD_AON 1.15%, VSS 2.21% (est.) | 1.16, 1.16, 0.71%; own 2.35, 1.05, 2.47% |
+| SLVT share | at most 25% of cells | 21.0% after the routed ECO's flavour rounds (its 33 leaf swaps are RVT) | 20.7% |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,463 um2 | the same outline, cell area 16,494 um2 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps under the workload: VDD_SW 2.35%, VDD_AON 1.15%, VSS 2.21% (est.) | 1.16, 1.16, 0.71%; own 2.35, 1.05, 2.47% |
 | Power under the workload | recorded | 83.0 mW at TT over the overlap window (est.) | 83.4 mW |
 | Testbench on RTL and netlists | every run passes | bench 16 of 16 items (12 runs); gatesim 24 of 24; `make bench-lanes` at LANES = 2 and 8 | bench 15 of 15; gatesim 22 of 22 |
 | Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; survivors as in release 1.1 (see Open) | 27 of 30, 19 of 20 |
@@ -78,21 +84,31 @@ model are marked as estimates (est.).
 | Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains, 12,433 flip-flops, 100 spare flip-flops set apart) pass, each failure case caught | the same checks pass |
 | UPF against the layout | the project's check passes, and fails on a wrong element | passes (165 clamps); the wrong element is caught | passes (164 clamps) |
 | Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units; `make check-spares` passes and catches both planted faults | the same |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; 0 of 126,080 signal nets open | the same, 0 of 126,483 open |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; 0 of 126,090 signal nets open | the same, 0 of 126,483 open |
 | DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | drc and lvs pass |
-| Hand-off views | read back within 10 ps of flat timing | 453 port checks within 3.5, 3.8 and 4.3 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught | within 2.6, 3.0 and 3.3 ps |
-| Clean layout and sign-off | inside one working session | the flow 167.8 minutes to the GDS (beside CI for its first 23 minutes), then the three groups 65.3 minutes | 174.2 minutes in all |
+| Hand-off views | read back within 10 ps of flat timing | 453 port checks within 3.5, 3.8 and 4.4 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught | within 2.6, 3.0 and 3.3 ps |
+| Clean layout and sign-off | inside one working session | not met in one piece: the flow to the GDS 167.8 minutes (clean-2e5d133), the routed ECO to the GDS again 67.8 minutes (rel-678cdf0), the three sign-off groups 75.0 minutes | 174.2 minutes in all |
 
 ## What is closed and what is open
 
-The current layout is build clean-2e5d133's, the layout of release 1.2,
-which is not signed off (signoff-12 misses setup by 3.3 ps). Release 1.1,
-build clean-ea7d6ec (signoff-11), is the latest signed-off release.
+The current layout is build rel-678cdf0's, the layout of release 1.2,
+signed off by run signoff-13 (commit 850687d). Release 1.1, build
+clean-ea7d6ec (signoff-11), is the release before it.
 The RTL was frozen at commit b75b432, with four later changes whose reasons
 come from sign-off reports (see the plan, RTL freeze), and release 1.2 adds
 the frame TLAST mode and four mends (see the plan, Release 1.2).
 
 Closed:
+- Setup at SS on release 1.2's layout: clean-2e5d133 missed it by 3.3 ps
+  on `tap_tready` into the output unit's `tap_tdata` registers, whose
+  clocks came up to 14.0 ps ahead of the `clk` mean from which the input
+  budget counts (signoff-12). The routed ECO now swaps the clock leaf
+  buffers of such capture registers to their RVT twins (same footprint, no
+  wire change) within the port skew window; 33 leaves in rel-678cdf0, where
+  sign-off reads +2.8 ps (signoff-13) and the port registers stay within
+  38.4 ps of the mean (limit 44.4 ps). OpenSTA's incremental update read
+  -989.5 ps and -1,550.0 ps after such swaps and a clock measurement, so
+  the step computes arrivals afresh after each swap (run leaf-probe).
 - Release 1.2 RTL: the frame TLAST mode, and the mends of an abort against
   the next frame mark (STATUS.ABORTED, `abort_last`), an abort seen in the
   cycle that classifies a mark (`abort_mark_q`), a mark with TLAST, which
@@ -114,7 +130,8 @@ Closed:
 - Flow from synthesis to GDS on the frozen outline, with scan chains, both
   power regions and their grids, tie cells and spare cells at placement
   repair, clock trees, routing without overflow, a routed ECO that repairs
-  slew (long wires included), setup (flavour swaps and sizing) and hold on
+  slew (long wires included), setup (clock leaf delay of early capture
+  registers on input paths, flavour swaps and sizing) and hold on
   the extracted wires, fill and the final views.
 - Spare cells for metal-only changes: 100 units of 13 cells (1,300 cells,
   147.26 um2, 0.29% of the core) in six switched groups over the ingress,
@@ -167,6 +184,11 @@ Closed:
   spare carries no data path until an ECO uses it, so no timing check sees
   this skew, and an ECO that wires that flip-flop must time it with its own
   latency.
+- `make compare-timing` ran after signoff-13: in func and off mode the
+  ten worst endpoints of each side agree within 1.2 ps for setup (flow
+  +4.0 ps, sign-off +2.8 ps on `tap_tdata[21]`) and 0.0 ps for hold; in
+  shift mode 15 of sign-off's 20 worst hold endpoints have no path in the
+  flow's session, for the clock gate reason below.
 - `make compare-timing` ran after signoff-11: in func and off mode every
   listed endpoint of either tool is within 0.4 ps for setup and 0.1 ps for
   hold. In shift mode 8 of sign-off's 20 worst hold endpoints are untimed
@@ -182,15 +204,20 @@ Closed:
   clean-ea7d6ec's layout.
 
 Open:
-- Release 1.2 is not signed off: setup at SS misses by 3.3 ps on
-  `tap_tready` into the output unit's registers. In the timed path the
-  capture register's clock (early derate) arrives 81.8 ps before that of
-  the register to which the input budget refers (late derate), where
-  release 1.1 had +8.8 ps on the same path (signoff-12, `signoff/pending`). A scripted ECO on the routed database is
-  the planned fix (record `runs/clean-2e5d133.rst`); it has not been
-  written. The release bars and `make compare-timing` were not run on this
-  layout, and the clock report and the integration guide's layout figures
-  are still those of release 1.1.
+- The clean layout and sign-off of release 1.2 did not run in one piece:
+  the stages up to the detailed route are clean-2e5d133's (commit
+  2e5d133), the rest rel-678cdf0's (commit 678cdf0), and make kept the
+  former because their content is the same at 678cdf0 and 850687d. A clean
+  `make signoff` of 850687d from an empty build folder was not run.
+- The routed ECO's leaf delay works around wrong worst slack figures of
+  OpenSTA's incremental update after clock buffer swaps and a clock
+  measurement (-989.5 and -1,550.0 ps); the cause was not found, and the
+  full update after each swap added about 8 minutes to the measuring
+  session.
+- The integration guide's tables of IR drop, scan chains, port slack and
+  the views' read-back give release 1.1's layout; release 1.2's figures for
+  them stand in the guide's introduction and its port sign-off section, and
+  its clock report table is release 1.2's.
 - Four mutant survivors have no test: an unreset smoother after `rst_n`,
   the second smoother's inverted `done`, the controller's clock enable held
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
@@ -261,9 +288,9 @@ and a clock buffer without a load). On that database it then runs the floorplan 
 check, the UPF check (`check-upf-placed`) and `signoff run --early`, each
 with its failure case, and the SPEF comparison's failure case. A CI run of
 commit e07c364 took 17.7 minutes from a clean clone with an empty home,
-alone on the machine (run ci-e07c364), against an aim of 20, and 23.2
-minutes at 86ed63a beside the placement stages of a layout build (run
-ci-86ed63a).
+alone on the machine (run ci-e07c364), against an aim of 20, and one of
+commit 850687d 28.8 minutes beside the release run of release 1.2 and the
+clock report (run ci-850687d).
 
 `make signoff` builds the rest of the flow (placement repair with the tie
 and spare cells, clock trees, routing, the routed ECO, fill, the final views
@@ -307,8 +334,9 @@ size in KLayout, and the late and early Liberty port arcs against flat
 timing at each corner); `make handoff-fail` damages each view once and must
 see it caught.
 `build/handoff/manifest.txt` gives the size and SHA-256 of every view;
-those of release 1.0 are in `runs/release-1.0.rst` and those of release 1.1
-in `runs/clean-ea7d6ec.rst`.
+those of release 1.0 are in `runs/release-1.0.rst`, those of release 1.1
+in `runs/clean-ea7d6ec.rst` and those of release 1.2 in
+`runs/rel-678cdf0.rst`.
 
 | View | File | Contents |
 |---|---|---|
