@@ -198,3 +198,27 @@ Hand-off views
     1418 928067621aaff957c5f7fd5feb9f5bbcabe305e372f159ed49deaa823849f88a upf/umbrine_rce.upf
     161838 f3f6505ebb277e9d368b7e6dab7691673fc15985db8268b7b26ff564629c9df5 ir/ir_final_VDD_SW.png
     12656 babc0697a6bc157925ff2a148eee1682703fabec7beaeda193c3ce352d47622c ir/ir_final_VDD_AON.png
+
+Clock report (run clock-report-850687d)
+---------------------------------------
+
+``make clock-report`` in the sign-off clone, on the final database and
+SPEF, with every corner and mode printing its lines: ``clk`` means 497.1,
+379.0 and 312.8 ps at SS, TT and FF (skew 97.4, 72.4 and 59.2 ps), ``aclk``
+means 532.1, 399.9 and 329.0 ps (skew 87.2, 71.8 and 63.0 ps with the four
+spare flip-flops, 5.9, 4.7 and 4.1 ps without), port registers within
+38.4 ps of the ``clk`` mean and 3.8 ps of the ``aclk`` mean at SS, and the
+worst tree pin slew at TT 58.4 ps (limit 60). A first try had two makes of
+the target running at once in the clone; one of them read the typical
+corner's logs while the other rewrote them and printed "typical ... printed
+nothing". It was run again alone.
+
+CI (run ci-850687d)
+-------------------
+
+``.ci/run`` in a clean clone of 850687d with ``env -i`` and an empty home,
+beside the release run and the clock report: exit 0 in 1,728 s (28.8
+minutes, over the aim of 20 because of the runs beside it); ``make
+bench-lanes`` passed at LANES = 2 and 8, toggle coverage 92.5%. The later
+commits change only ``README.md``, ``doc/`` and ``runs/``, which ``make
+test`` does not read.
