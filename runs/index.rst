@@ -1013,3 +1013,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - release-1.2
+     - 850687d (rel-678cdf0's final database)
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed, record 18 of 18, goals 2 of 2; 87.3 minutes beside CI and the clock report
+     - +2.8 (sign-off, SS)
+     - 0
+     - +8.1 ps (FF, into an SRAM, est.)
+     -
+     - 0
+     - 16,463
+     - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_

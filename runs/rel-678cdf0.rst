@@ -222,3 +222,18 @@ minutes, over the aim of 20 because of the runs beside it); ``make
 bench-lanes`` passed at LANES = 2 and 8, toggle coverage 92.5%. The later
 commits change only ``README.md``, ``doc/`` and ``runs/``, which ``make
 test`` does not read.
+
+Release bars (run release-1.2)
+------------------------------
+
+``signoff run signoff/umbrine_rce.toml --release -j 10 --out
+build/signoff/release`` in the sign-off clone, after ``make signoff`` had
+ended, on the same layout, beside CI and the clock report: 5,238 s (87.3
+minutes), peak 16.0 GB::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umbrine_rce: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 is commit 850687d, layout rel-678cdf0, sign-off run signoff-13
+and release run release-1.2.

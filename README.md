@@ -52,8 +52,8 @@ that build folder moved in, rebuilt nothing of the layout but the GDS
 stream and ran sign-off, the own checks and the hand-off views side by
 side in 75.0 minutes. Its `signoff run --record` (run signoff-13, every
 mode at every corner) gave SIGNOFF PASS with 28 checks passed, and
-`signoff run --release` on the same layout (run release-1.2) judged the
-release bars. The own checks and the hand-off views passed. The record is
+`signoff run --release` on the same layout (run release-1.2) passed the
+release bars (SIGNOFF PASS, 29 passed). The own checks and the hand-off views passed. The record is
 `runs/rel-678cdf0.rst`; build clean-2e5d133, whose sign-off run signoff-12
 missed setup by 3.3 ps, is recorded in `runs/clean-2e5d133.rst`, and the
 figures of release 1.1 are from build clean-ea7d6ec (signoff-11, record
@@ -202,6 +202,8 @@ Closed:
 - Release 1.0 (release-1.0): SIGNOFF PASS with the release bars on route-5's
   layout. Release 1.1 (release-1.1): SIGNOFF PASS with the release bars on
   clean-ea7d6ec's layout.
+- Release 1.2 (release-1.2): SIGNOFF PASS with the release bars on
+  rel-678cdf0's layout.
 
 Open:
 - The clean layout and sign-off of release 1.2 did not run in one piece:
