@@ -267,8 +267,8 @@ handshake`_). To run estimates:
 With ``tap_tready`` held high, the last tap of an estimate is accepted at most
 11,000 ``clk`` cycles after the last tone beat at LANES = 4. At LANES = 4 the
 tap packets of chains 0 and 1 leave while chains 2 and 3 are still being
-transformed. At LANES = 8 the four packets leave one after the other, so an
-abort there finds no gap between two packets.
+transformed. At LANES = 8 the four packets leave one after the other, two
+``clk`` cycles apart.
 
 Tone stream
 ===========
@@ -304,10 +304,12 @@ Frame rules:
   consecutive ``clk`` cycles. ``tone_tvalid`` may drop between beats for as long
   as you like.
 * While the block waits for a mark or receives a frame, ``tone_tready`` is low
-  only in the cycle after each accepted beat.
+  only in the cycle after each accepted beat and in the cycles after the end of
+  an estimate that the next item gives.
 * After the last beat of the last symbol, ``tone_tready`` stays low until the
   estimate has ended (its last tap accepted, or, after an abort, the offered
-  beat and the abort beat, if any, accepted).
+  beat and the abort beat, if any, accepted), and for up to three ``clk``
+  cycles more.
 * A ``tone_tlast`` on any other beat of the frame, or a missing one on a beat
   where the rule expects it, is a frame error. The block raises the
   FRAME_ERROR event, discards the frame, sends no taps for it and waits for the
