@@ -362,3 +362,29 @@ Release 1.2), and each test below fails on the RTL before the mend.
      - high
      - The index has the width of the round count (one bit at LANES = 4).
      - ``make bench-lanes`` at LANES = 2 and 8
+
+Release 1.3 order fault
+=======================
+
+Simulation of release 1.2 against the interface found one more fault. It is
+mended in release 1.3's RTL (the plan, Release 1.3), and the test below
+fails on release 1.2's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-32
+     - A beat that breaks a frame rule is accepted in the cycle before the
+       one in which the datapath sees CTRL.ABORT or a power-down. The beat
+       is classified in that cycle while the tracker still collects, so the
+       block raises ABORT with FRAME_ERROR and sets ABORTED, although the
+       frame error had ended the estimate first.
+     - medium
+     - The abort event leaves out a cycle that classifies a frame error.
+     - Abort and power runs, ``frame_error_against_stop``

@@ -419,7 +419,7 @@ outside a register's fields read as 0, and every response is OKAY.
    * - 1.0, 1.1
      - 0x5243_4501
      - Not present. CONFIG[4] is reserved, reads 0 and ignores writes.
-   * - 1.2
+   * - 1.2, 1.3
      - 0x5243_4502
      - Present
 

@@ -1710,6 +1710,7 @@ module umbrine_rce_tb;
     power_up();
 
     tap_ready_percent = 100;
+    frame_error_against_stop(ltf1, 1'b1);
     run_estimate(ltf1, 1'b0);
   endtask
 
@@ -2254,6 +2255,128 @@ module umbrine_rce_tb;
     write_reg(REG_IRQ_STATUS, 32'h7);
   endtask
 
+  // Sweep a frame error (tone_tlast on bin 8, the last beat offered) across the cycle in which the datapath sees
+  // CTRL.ABORT (the cycle from B + 1, where axil_bvalid rises at B) or a power-down (the cycle from P + 3, where P is
+  // the aclk edge that first samples pwr_req high). A bad beat accepted before that cycle ends the estimate with
+  // FRAME_ERROR, so that the abort or power-down finds none in progress; one accepted in it or later is not judged,
+  // since the abort or power-down has ended the estimate first.
+  function automatic string cycle_unit(longint cycles);
+    string unit;
+    if (cycles == 1) begin
+      unit = "cycle";
+    end else begin
+      unit = "cycles";
+    end
+    return unit;
+  endfunction
+
+  task automatic frame_error_against_stop(input int slot, input bit power);
+    longint accepted;
+    longint error_edge;
+    longint seen_edge;
+    longint error_cycle;
+    logic [31:0] status_before;
+    int errors_before;
+    int errors_in;
+    int errors_after;
+    string stop_name;
+    string what;
+
+    stop_name = power ? "power-down" : "ABORT";
+    note($sformatf("frame error against %s", stop_name));
+    errors_before = 0;
+    errors_in = 0;
+    errors_after = 0;
+    for (int offset = 0; offset < 10; offset++) begin
+      write_reg(REG_IRQ_STATUS, 32'h7);
+      read_reg(REG_STATUS, status_before);
+      taps_expected = 1'b0;
+      aclk_step();
+      accepted = tones_accepted;
+      error_edge = 0;
+
+      // Offer bins 0 to 8 at one beat in two cycles, with tone_tlast on bin 8
+      fork
+        begin
+          clk_wait(offset);
+          queue_frame(slot, 0, 9, 8);
+          while (tones_accepted < accepted + 9 && !(power && pwr_ack)) begin
+            clk_wait(1);
+          end
+          if (tones_accepted == accepted + 9) begin
+            error_edge = last_tone_edge;
+          end
+        end
+        begin
+          aclk_wait(8);
+          abort_expected = 1'b1;
+          stop_edge = 0;
+          if (power) begin
+            // Driven after an aclk edge, so the second clk edge from here is P
+            pwr_req = 1'b1;
+            seen_edge = edge_count + 2 + 3;
+            begin
+              int steps;
+              wait_ack(1'b1, 400, steps);
+            end
+          end else begin
+            start_write(REG_CTRL, CTRL_ABORT, 4'hF, 1'b1);
+            while (!axil_bvalid) begin
+              aclk_step();
+            end
+            seen_edge = edge_count + 1;
+            finish_write();
+          end
+        end
+      join
+      clk_wait(4);
+      if (!power) begin
+        wait_tone_queue();
+      end
+      aclk_wait(10);
+
+      // Judge by the handshake cycle of bin 8, counted from the cycle in which the datapath sees the request
+      error_cycle = error_edge - 1 - seen_edge;
+      if (error_edge != 0 && error_cycle < 0) begin
+        what = $sformatf("frame error accepted %0d %s before the cycle that sees %s", -error_cycle,
+                         cycle_unit(-error_cycle), stop_name);
+        note(what);
+        errors_before = errors_before + 1;
+        errors_in = errors_in + (error_cycle == -1);
+        expect_irq_status(3'b100, what);
+        expect_reg(REG_STATUS, {status_before[31:16], 8'h00, LANE_GROUPS, 4'b1000}, 32'hFFFF_FFFD, what);
+      end else begin
+        if (error_edge == 0) begin
+          what = $sformatf("frame error not accepted before %s", stop_name);
+        end else if (error_cycle == 0) begin
+          what = $sformatf("frame error accepted in the cycle that sees %s", stop_name);
+        end else begin
+          what = $sformatf("frame error accepted %0d %s after the cycle that sees %s", error_cycle,
+                           cycle_unit(error_cycle), stop_name);
+        end
+        note(what);
+        errors_after = errors_after + 1;
+        expect_irq_status(3'b010, what);
+        expect_reg(REG_STATUS, {status_before[31:16], 8'h00, LANE_GROUPS, 4'b0100}, 32'hFFFF_FFFD, what);
+      end
+      if (power) begin
+        // Disable so that beats still queued are dropped after power-up
+        write_reg(REG_CTRL, 32'h0);
+        power_up();
+        wait_tone_queue(100);
+        clk_wait(20);
+        write_reg(REG_CTRL, CTRL_ENABLE);
+      end
+      abort_expected = 1'b0;
+      stop_edge = 0;
+    end
+    if (errors_in == 0 || errors_after == 0 || errors_before == errors_in) begin
+      error($sformatf("sweep has %0d steps with the frame error in the cycle before the one that sees %s, %0d earlier and %0d later",
+                      errors_in, stop_name, errors_before - errors_in, errors_after));
+    end
+    write_reg(REG_IRQ_STATUS, 32'h7);
+  endtask
+
   task automatic test_abort();
     int ltf1;
     longint latency;
@@ -2302,7 +2425,8 @@ module umbrine_rce_tb;
     expect_irq_status(3'b010, "ABORT in a packet");
     expect_reg(REG_STATUS, {status_before[31:16], 16'h0004}, 32'hFFFF_0007, "STATUS after ABORT in a packet");
 
-    // Eight lanes send the four packets back to back, so there the abort finds chain 2 open and closes it
+    // Eight lanes send chain 2 two cycles after chain 1, so there the abort, requested once chain 2 has begun, finds
+    // it open and closes it
     note(LANES == 8 ? "ABORT after chain 1, with chain 2 following at once" : "ABORT between chain 1 and chain 2");
     write_reg(REG_IRQ_STATUS, 32'h7);
     arm(ltf1);
@@ -2371,6 +2495,7 @@ module umbrine_rce_tb;
 
     mark_against_abort(ltf1, 1'b1);
     mark_against_abort(ltf1, 1'b0);
+    frame_error_against_stop(ltf1, 1'b0);
   endtask
 
   // Sweep a FRAME_TLAST write across the clk edge at which a mark is accepted
