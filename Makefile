@@ -54,7 +54,10 @@ test-rtl: model-test bench bench-lanes toggle-coverage toggle-coverage-fail
 
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
-# Sign-off and the own checks
+# Sign-off and the own checks of release 1.3's layout
+# The layout is release 1.2's with a metal-only ECO (eco/release.mk): the
+# groups read the ECO's build and sign off with its configuration, which
+# also bars any change to release 1.2's cells and base layers.
 # Sign-off writes its figures to runs/signoff.csv (--record). Each group is a
 # make of its own with its own job slots, so that a group's recipes never
 # wait for another's: sign-off on JOBS threads, the own checks on OWN_JOBS
@@ -67,10 +70,10 @@ OWN_JOBS ?= 2
 SIGNOFF_LOGS = build/signoff/logs
 GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
 SIGNOFF_GROUPS = run own views
-SIGNOFF_TARGETS_run = signoff-run
-SIGNOFF_TARGETS_own = -j $(OWN_JOBS) --output-sync=line signoff-own
-SIGNOFF_TARGETS_views = signoff-views
-signoff: final gds
+SIGNOFF_TARGETS_run = CONFIG=$(RELEASE_CONFIG) COMPARE_FLOW=$(RELEASE_BUILD)/flow signoff-run
+SIGNOFF_TARGETS_own = $(RELEASE_OWN_VARS) -j $(OWN_JOBS) --output-sync=line signoff-own release-check-spares-table
+SIGNOFF_TARGETS_views = $(RELEASE_VIEW_VARS) signoff-views
+signoff: release-layout
 	@mkdir -p $(SIGNOFF_LOGS)
 	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
 	pids=""; \
@@ -87,8 +90,8 @@ signoff: final gds
 	exit $$status
 
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/umbrine_rce
-	$(MAKE) --no-print-directory compare-timing
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory compare-timing SIGNOFF_OUT=$(SIGNOFF_OUT) COMPARE_FLOW=$(COMPARE_FLOW)
 
 signoff-own: netlist-checks check-upf check-upf-fail pin-map pin-map-fail check-spares check-spares-fail
 
@@ -107,6 +110,7 @@ compare-timing:
 	done
 
 include flow/flow.mk
+include eco/release.mk
 include checks.mk
 include handoff.mk
 include ir.mk

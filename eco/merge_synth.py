@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Netlist of the patched RTL: changed modules from its synthesis, the rest from release 1.1's."""
+"""Netlist of a changed RTL: the changed modules from its synthesis, the rest from the base release's."""
 
 import argparse
 import re
@@ -38,9 +38,9 @@ def modules(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="release 1.1's synthesized netlist")
-    parser.add_argument("--patched", required=True, help="the patched RTL's synthesized netlist")
-    parser.add_argument("--take", nargs="+", required=True, help="RTL modules that the patch changes")
+    parser.add_argument("--base", required=True, help="the base release's synthesized netlist")
+    parser.add_argument("--patched", required=True, help="the changed RTL's synthesized netlist")
+    parser.add_argument("--take", nargs="+", required=True, help="RTL modules that the change touches")
     parser.add_argument("--rename", nargs="*", default=[], metavar="MODULE:REGISTER=CELL",
                         help="name a register of a changed module after the spare cell that implements it")
     parser.add_argument("--output", required=True)
@@ -76,11 +76,11 @@ def main():
         patched[names[0]] = text
         print(f"merge_synth: {register} of {names[0]} named {cell}")
 
-    # Write the patched order, taking each unchanged module from release 1.1
+    # Write the patched order, taking each unchanged module from the base release
     with open(arguments.output, "w") as handle:
         handle.write(head)
         for name in patched_order:
-            source = "patched" if changed(name) else "release 1.1"
+            source = "patched" if changed(name) else "the base release"
             handle.write((patched if changed(name) else base)[name])
             print(f"merge_synth: {name} from {source}")
     taken = sum(1 for name in patched_order if changed(name))
