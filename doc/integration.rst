@@ -18,36 +18,32 @@ estimator) derives its floorplan, power grid and clocking. Each figure below
 names the run that produced it, as recorded in ``runs/``, or the file it comes
 from.
 
-Release 1.2 adds CONFIG.FRAME_TLAST (bit 4) and reads ID 0x5243_4502 (see
-the interface specification, Registers and Tone stream). Its pins, outline,
-grid, bumps, UPF and SDC are those of release 1.1, and its layout is new
-(build rel-678cdf0, record ``runs/rel-678cdf0.rst``), so its netlist,
-parasitics, timing views, LEF obstructions and GDS differ. Its sign-off run
-signoff-13 (commit 850687d) passed all 28 checks. On that layout: setup
-+2.8 ps and output setup +38.5 ps at SS, hold +8.1 ps at FF (into an SRAM,
-est.), output hold +35.5 ps at FF; ``clk`` port registers within 38.4, 30.0
-and 25.5 ps of the mean at SS, TT and FF (limit 44.4 ps), ``aclk`` port
-registers within 3.8 ps; static drop 1.17% on ``VDD_SW``, 1.25% on ``VSS``
-and 0.78% on ``VDD_AON`` in sign-off, and 2.35%, 2.21% and 1.15% in the own
-maps under the workload (est.); nine scan chains of 1,542 (eight switched)
-and 97 (always-on) flip-flops, 100 spare flip-flops set apart; 165 clamps;
-and the hand-off views read back within 3.5, 3.8 and 4.4 ps of flat timing
-for 453 port checks and within 3.5, 3.5 and 4.1 ps for 183 output hold
-checks at SS, TT and FF. Its views' sizes and checksums are in its record.
-The clock report below is release 1.2's. The other tables further down in
-this guide that come from a final layout (IR drop, the chains, the port
-budgets' slack and the views' read-back) still give release 1.1's layout,
-described next; release 1.2's figures for them are the ones above.
+Release 1.3 is the current release. It mends the order of a frame error and
+an abort or a power-down (design review DR-32, see the plan, Release 1.3). A
+beat that breaks a frame rule and is accepted in the cycle before the
+datapath sees CTRL.ABORT or a power-down now raises FRAME_ERROR alone, and
+STATUS.ABORTED keeps its value. Release 1.2 also raised ABORT for such a beat
+and set STATUS.ABORTED. The registers, the ports and ID (0x5243_4502) are
+those of release 1.2, so software cannot tell the two releases apart by ID.
 
-Release 1.1's layout is that of build clean-ea7d6ec, a clean clone of commit
-ea7d6ec built by one ``make signoff``. Its sign-off run signoff-11 passed
-all 28 checks, as summarized in `Sign-off at the ports`_, and its release
-run release-1.1 passed the release bars, so it is release 1.1. Its hand-off
-views are the ones that ``make handoff`` writes, and the figures below that
-come from a final layout (IR drop, the clock report, the chains' lengths,
-the port budgets' slack, the spare cells and the views' read-back) are its
-own. It has the RTL, outline, pins, grid and bumps of release 1.0 and adds the
-spare cells, the early timing views and a new placement and clock tree.
+The layout of release 1.3 is release 1.2's (build rel-678cdf0, record
+``runs/rel-678cdf0.rst``) with a metal-only ECO, build eco2-2343445. A NOR2
+and an inverter of the spare unit ``lanes_15`` now drive input A2 of the
+AOI21 ``u_core/_7002_`` (see `Spare cells`_). No cell is added, removed,
+moved or resized. The pins, outline, grid, bumps, UPF, SDC, placement and
+clock tree are those of release 1.2, and only the metal of the touched nets
+and of their neighbours changes. The netlist (two spares are now wired), the
+parasitics, the timing views and the GDS therefore differ slightly from
+release 1.2's. Take every view of the hand-off from one release, and do not
+mix release 1.3's netlist or SPEF with release 1.2's views.
+
+``make signoff`` builds release 1.3 in two steps (``eco/release.mk``). It
+rebuilds release 1.2's layout from a copy of the tree whose RTL is turned
+back into release 1.2's, and then makes the ECO in ``build/release/flow``.
+The final database of release 1.3 is therefore
+``build/release/flow/db/6_final.odb``, and the own checks, the IR maps and
+the hand-off views of the same make read that database. Its sign-off run is
+signoff-14.
 
 The SRAM (``fakeram_256x128``) has a typical view only. Sign-off times the
 paths that touch it with that view and twice the cell derate (10%), and its
@@ -55,18 +51,19 @@ power is what its Liberty and the macro power of the sign-off configuration
 state, so every timing, power and IR figure in this guide that rests on the
 SRAM model is an estimate.
 
-Release 1.0, the clean build of commit 9a7f899 (runs clean-9a7f899 and
-release-1.0), is an earlier layout, byte-identical to route-5's: the same
-RTL, outline, pins, grid and bumps, but another netlist (its twiddle
-multipliers were mapped to 2,043 cells each, against 2,213 in build
-clean-67c43ac) and another clock tree, and no spare cells. Its sign-off
-run signoff-5 passed with nothing open and its release run passed the
-release bars; the sizes and checksums of its views are recorded with it in
-``runs/``. Build clean-e90ddf2 of commit e90ddf2 had the same placement,
-trees and views but failed sign-off on the slew of one net, which the
-routed ECO's second round repairs in clean-ea7d6ec. Where this guide gives
-a route-5, clean-698f630 or clean-e90ddf2 figure beside a clean-ea7d6ec
-one, it says so.
+Earlier releases have other layouts. Release 1.2 (commit 850687d, build
+rel-678cdf0, sign-off run signoff-13) added CONFIG.FRAME_TLAST and the ID
+0x5243_4502 (see the interface specification, Registers and Tone stream).
+Its layout was new, with a seventh clamped status signal (``abort_last``),
+and its pin placement put the eight north pins from ``clk`` to ``aclk``
+0.09 to 0.10 um east of where they are in route-5's and clean-698f630's
+layouts. Release 1.1 (commit ea7d6ec, build clean-ea7d6ec, run signoff-11)
+added the spare cells, the early timing views and a new placement and clock
+tree to the RTL, outline, grid and bumps of release 1.0. Release 1.0 (commit
+9a7f899, build clean-9a7f899) has route-5's layout, which run signoff-5
+signed off, with no spare cells. Releases 1.0, 1.1 and 1.2 passed the
+release bars in runs release-1.0, release-1.1 and release-1.2. Where this
+guide gives a figure of an earlier layout, it names the build or run.
 
 Outline and pins
 ================
@@ -76,7 +73,7 @@ The abstract gives the block's own shapes on M1 to M7 as obstructions, and its
 M8 and M9 power straps, which cross the core from edge to edge, as supply
 pins.
 
-.. list-table:: Outline (clean-698f630 and route-5)
+.. list-table:: Outline (route-5 and clean-698f630, unchanged since)
    :header-rows: 1
    :widths: 30 70
 
@@ -111,18 +108,21 @@ table are pin centres measured from the die's south-west corner, y on the west
 and east edges and x on the north edge. The abstract gives the shape of every
 pin.
 
-The table is generated by ``scripts/pin_map.tcl`` from ``6_final.odb``
-(route-5's; clean-698f630's gave the same table line for line). The
+The table is generated by ``scripts/pin_map.tcl`` from release 1.2's final
+database (build rel-678cdf0, ``make pin-map`` in the make of run
+signoff-13). The ECO of release 1.3 moves no pin. The pins are placed by
+``place_pins`` within the region of each edge, so a new netlist can move
+them, as release 1.2's did for the north rows from ``clk`` to ``aclk``. The
 script also checks that every port of the RTL top has exactly one pin, on
 the edge that its name calls for (``tone_*`` west, ``tap_*`` east, every
 other signal north) and on that edge's layer, and that each bump site
 holds pins of exactly one supply net. It stops with a failure otherwise.
 Run it again on a new database and replace both generated tables in this
-document with its output:
+document with its output. For release 1.3 the database is the ECO's:
 
 .. code-block:: sh
 
-   DATABASE=build/flow/db/6_final.odb TABLE=build/pin_map/pin_map.rst \
+   DATABASE=build/release/flow/db/6_final.odb TABLE=build/pin_map/pin_map.rst \
      openroad -threads 1 -exit -no_init scripts/pin_map.tcl
 
 .. Generated by scripts/pin_map.tcl from 6_final.odb
@@ -185,42 +185,42 @@ document with its output:
      - north
      - M5
      - 1
-     - 84.35
+     - 84.44
    * - ``pwr_req``, ``pwr_ack``, ``irq``
      - north
      - M5
      - 3
-     - 84.44 to 84.64
+     - 84.54 to 84.73
    * - ``rst_n``
      - north
      - M5
      - 1
-     - 84.73
+     - 84.83
    * - ``scan_en``
      - north
      - M5
      - 1
-     - 84.83
+     - 84.92
    * - ``scan_in[8:0]``
      - north
      - M5
      - 9
-     - 84.92 to 85.69
+     - 85.02 to 85.79
    * - ``scan_out[8:0]``
      - north
      - M5
      - 9
-     - 85.79 to 86.56
+     - 85.88 to 86.65
    * - ``test_mode``
      - north
      - M5
      - 1
-     - 86.65
+     - 86.75
    * - ``aclk``
      - north
      - M5
      - 1
-     - 86.75
+     - 86.84
 
 Power
 =====
@@ -280,8 +280,8 @@ row up is ``VDD_AON``, so both ends of the strip have a bump of each
 switched-domain net, and the other sites form a checkerboard of ``VSS`` and
 ``VDD_SW``. Each site is a 16 um pad, and the layout has a pin on every M9
 strap of the site's net under the pad. The pads of the top row reach 4.29 um
-past the north edge. Route-5 has nine ``VDD_SW`` sites, eight ``VSS`` sites
-and three ``VDD_AON`` sites, as the generated table shows:
+past the north edge. The layout has nine ``VDD_SW`` sites, eight ``VSS``
+sites and three ``VDD_AON`` sites, as the generated table shows:
 
 .. Generated by scripts/pin_map.tcl from 6_final.odb
 
@@ -448,7 +448,7 @@ Clamps
 ------
 
 The kit has no isolation cells, so each output of the switched domain passes a
-kit AND2 on ``VDD_AON`` in the always-on column (``rce_clamp``, 164 in all),
+kit AND2 on ``VDD_AON`` in the always-on column (``rce_clamp``, 165 in all),
 enabled by one non-scan controller register (``dom_clamp_n``, active low).
 Every clamped output is 0 from edge D + 1 of a power-down until the datapath
 drives it again after power-up.
@@ -472,7 +472,7 @@ drives it again after power-up.
    * - ``scan_out[7:0]``
      - 0
      - Also 0 whenever ``test_mode`` is low
-   * - Six status and event signals to the controller
+   * - Seven status and event signals to the controller
      - 0
      - The controller reads the datapath as idle
 
@@ -634,7 +634,7 @@ registers (clamp enable, domain reset, domain clock enable), which hold their
 values while ``test_mode`` is high. The 100 spare flip-flops (see Spare
 cells) are off the chains too, with their scan inputs tied low.
 
-.. list-table:: Scan chains (clean-ea7d6ec final netlist, ``make netlist-checks`` in the make of run signoff-11; clean-e90ddf2's, clean-698f630's and route-5's were the same)
+.. list-table:: Scan chains (rel-678cdf0 final netlist, ``make netlist-checks`` in the make of run signoff-13)
    :header-rows: 1
    :widths: 14 30 14 10 14 18
 
@@ -644,13 +644,7 @@ cells) are off the chains too, with their scan inputs tied low.
      - Clock
      - Flip-flops
      - Output
-   * - 0, 2, 5
-     - ``scan_in[c]`` to ``scan_out[c]``
-     - switched
-     - ``clk``
-     - 1,541 each
-     - inverted
-   * - 1, 3, 4, 6, 7
+   * - 0 to 7
      - ``scan_in[c]`` to ``scan_out[c]``
      - switched
      - ``clk``
@@ -660,17 +654,16 @@ cells) are off the chains too, with their scan inputs tied low.
      - ``scan_in[8]`` to ``scan_out[8]``
      - always-on
      - ``aclk``
-     - 93
+     - 97
      - inverted
 
-The chains hold 12,426 flip-flops, and loading the longest takes 1,542 shift
-cycles (15.4 us at 100 MHz). The scan shift simulation on clean-ea7d6ec's
-final netlist (the make of run signoff-11) passed 200 bits through every
-chain. A test needs ``VDD_SW`` on and the datapath powered up
-through the handshake (``pwr_ack`` low), because the domain clock gate has no
-test enable. The switched chains therefore shift only while the controller
-keeps the domain clock on, and ``scan_out[7:0]`` stay clamped while the domain
-is clamped.
+The chains hold 12,433 flip-flops, and loading the longest takes 1,542 shift
+cycles (15.4 us at 100 MHz). The scan shift simulation on the same netlist
+passed 200 bits through every chain. A test needs ``VDD_SW`` on and the
+datapath powered up through the handshake (``pwr_ack`` low), because the
+domain clock gate has no test enable. The switched chains therefore shift
+only while the controller keeps the domain clock on, and ``scan_out[7:0]``
+stay clamped while the domain is clamped.
 
 1. Power the datapath up and wait for ``pwr_ack`` low.
 2. Raise ``test_mode`` and keep it static for the whole test.
@@ -693,7 +686,8 @@ Spare cells
 The block carries 100 spare units for metal-only changes, placed beside the
 logic they serve. A change that uses them keeps every base layer of the
 block, so it reaches you as new metal and via layers with a new netlist and
-new views.
+new views. Release 1.3 is such a change. It wires two cells of the unit
+``lanes_15`` and leaves the other 99 units untouched.
 
 .. list-table:: Spare units
    :header-rows: 1
@@ -736,15 +730,39 @@ named ``u_core/spare_<group>_<NN>_<cell>`` and the always-on ones
 every other cell. They sit on ``VDD_SW`` or ``VDD_AON`` with the rest of their
 domain.
 
-In the netlists of the hand-off, every spare output is unconnected and every
-input is on its unit's ``<unit>_tie_net``. Expect 1,200 cells with open
-outputs in a netlist lint or ERC, and treat them as intended.
+.. list-table:: Spares used in release 1.3
+   :header-rows: 1
+   :widths: 32 14 30 24
+
+   * - Cell
+     - Master
+     - Inputs
+     - Output
+   * - ``u_core/spare_lanes_15_nor_0``
+     - NOR2x1
+     - ``u_core/_3056_`` (low for an abort event in the collect state),
+       ``u_core/_0364_`` (the frame error, gated by the core reset)
+     - ``u_core/eco_abort_collect_n``
+   * - ``u_core/spare_lanes_15_inv_0``
+     - INVx2
+     - ``u_core/eco_abort_collect_n``
+     - ``u_core/eco_abort_collect``, into A2 of the AOI21 ``u_core/_7002_``
+
+``u_core/_7002_`` gives ``abort_raise``, which both ``abort_hold_q[0]`` and
+the ``abort_last`` register take (see the plan, Release 1.3). Its input A2
+was driven by ``u_core/_3056_`` in release 1.2.
+
+In the netlists of the hand-off, every other spare output is unconnected and
+every other spare input is on its unit's ``<unit>_tie_net``. Expect 1,198
+cells with open outputs in a netlist lint or ERC (1,300 less the 100 tie
+cells and the two cells above), and treat them as intended.
 
 The 100 spare flip-flops are clock tree leaves, so that a later change finds
-a balanced clock in place. On the final layout of build clean-e90ddf2 the
-four always-on ones are on ``aclk`` (one of them, ``spare_aon_00_flop``,
-about 80 ps later than the rest, see Clocks), 63 switched ones on the domain clock and
-33 on the gated clocks of their group's registers. Their ``D``, ``SE`` and
+a balanced clock in place. Release 1.3 uses none of them. The four always-on
+ones are on ``aclk``, and one of them, ``spare_aon_00_flop``, is about 80 ps
+later than the rest (see Clocks). On the final layout of build
+clean-e90ddf2, 63 switched ones were on the domain clock and 33 on the gated
+clocks of their group's registers. Their ``D``, ``SE`` and
 ``SI`` are tied low, so each holds 0 (``QN`` high) after its first clock edge
 and starts unknown in a gate-level simulation. They are scan cells on no
 chain, so your test tools must treat them as non-scan flip-flops with a
@@ -752,9 +770,9 @@ constant value. Apart from them, the only flip-flops off the chains remain the
 three power-control registers.
 
 The spares are 1,300 cells of 147.26 um2, 0.29% of the 50,681 um2 core, as
-``make check-spares`` counted them on the final layout of build
-clean-ea7d6ec (run signoff-11's make).
-The always-on units take 5.89 um2 of the always-on column.
+``make check-spares`` counted them on the final layout of build rel-678cdf0
+(the make of run signoff-13). The always-on units take 5.89 um2 of the
+always-on column.
 
 Port budgets
 ============
@@ -851,9 +869,10 @@ output setup slack +38.9 ps.
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final database
-(``build/flow/db/6_final.odb``, or the database that ``HANDOFF_DB`` names) into
-``build/handoff/``, after ``make final gds`` has built the layout. It writes
+``make handoff`` builds the views from the final database into
+``build/handoff/``. The database is ``build/flow/db/6_final.odb`` unless
+``HANDOFF_DB`` names another, and ``make signoff`` names the ECO's
+(``build/release/flow/db/6_final.odb``) for release 1.3. It writes
 ``manifest.txt`` with the size and SHA-256 of every view and of the database,
 and ``make handoff-check`` reads every view back and compares it with the
 database.

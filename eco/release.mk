@@ -28,7 +28,7 @@ RELEASE_SPARES = $(PROJECT_ROOT)/eco/abort_order_spares.tsv
 RELEASE_CONFIG = signoff/umbrine_rce_eco2.toml
 
 
-.PHONY: base-layout release-synth release-layout release-check-spares-table release-picture
+.PHONY: base-layout release-synth release-layout release-check-spares-table release-picture release-clock-report
 
 # Copy the tree and turn its RTL back into release 1.2's
 # cp -p keeps the files' times, so that the copy's GDS rule, which also
@@ -125,3 +125,7 @@ release-picture: $(RELEASE_DB)/6_final.odb
 	cd $(PROJECT_ROOT) && DATABASE=$< BOXES=$(RELEASE_FLOW)/reports/route_boxes.txt USED_SPARES=$(RELEASE_SPARES) \
 	  ECO_NETS=$(RELEASE_FLOW)/reports/eco_rerouted.txt $(OPENROAD) -exit -no_init scripts/layout_boxes.tcl
 	cd $(PROJECT_ROOT) && $${PYTHON_EXE:-python3} scripts/layout_picture.py $(RELEASE_FLOW)/reports/route_boxes.txt runs/route.png
+
+# Clock report of the ECO's layout
+release-clock-report: $(RELEASE_DB)/6_final.odb
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(RELEASE_BUILD)/flow/db/6_final.odb CLOCK_LOGS=$(RELEASE_FLOW)/logs

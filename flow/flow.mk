@@ -124,11 +124,14 @@ $(DB)/6_final.gds: $(DB)/6_final.odb $(PROJECT_ROOT)/scripts/merge_gds.py
 CLOCK_CORNERS = slow typical fast
 CLOCK_MODES = func shift off
 CLOCK_JOBS ?= 3
-clock-report: $(DB)/6_final.odb
+CLOCK_DB ?= $(DB)/6_final.odb
+CLOCK_LOGS ?= $(LOGS)
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_LOGS)
 	@cd $(PROJECT_ROOT) && for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do echo "$$corner $$mode"; done; done | \
-	  xargs -P $(CLOCK_JOBS) -L 1 sh -c 'CORNER=$$0 MODE=$$1 DATABASE=$< SPEF=$(DB)/6_final.spef $(OPENROAD) -threads 2 -exit -no_init scripts/clock_report.tcl > $(LOGS)/clock_report_$$0_$$1.log 2>&1' ; \
+	  xargs -P $(CLOCK_JOBS) -L 1 sh -c 'CORNER=$$0 MODE=$$1 DATABASE=$< SPEF=$(basename $(CLOCK_DB)).spef $(OPENROAD) -threads 2 -exit -no_init scripts/clock_report.tcl > $(CLOCK_LOGS)/clock_report_$$0_$$1.log 2>&1' ; \
 	  status=$$?; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	    grep -h "^clock-report\|flow: FAIL" $(LOGS)/clock_report_$${corner}_$${mode}.log || { echo "clock-report: $$corner $$mode printed nothing"; status=1; }; \
+	    grep -h "^clock-report\|flow: FAIL" $(CLOCK_LOGS)/clock_report_$${corner}_$${mode}.log || { echo "clock-report: $$corner $$mode printed nothing"; status=1; }; \
 	  done; done; exit $$status
 
 cts: $(DB)/4_2_cts_repair.odb
