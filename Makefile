@@ -2,6 +2,16 @@
 
 SHELL := /bin/bash
 CONFIG := signoff/umbrine_rce.toml
+
+# Release 1.3's layout (eco/release.mk), which the own checks, the IR maps,
+# the hand-off views and the timing comparison read
+FINAL_DB ?= build/release/flow/db/6_final.odb
+FINAL_NETLIST ?= build/release/flow/db/6_final.v
+USED_SPARES ?= eco/abort_order_spares.tsv
+IR_DB ?= $(FINAL_DB)
+HANDOFF_DB ?= $(FINAL_DB)
+COMPARE_FLOW ?= build/release/flow
+SIGNOFF_CONFIG ?= signoff/umbrine_rce_eco2.toml
 PYTHON ?= python3
 JOBS ?= 8
 
@@ -55,9 +65,9 @@ test-rtl: model-test bench bench-lanes toggle-coverage toggle-coverage-fail
 test-flow: global-place check-flow-faults check-floorplan check-floorplan-fail check-correlate-fail check-upf-placed early
 
 # Sign-off and the own checks of release 1.3's layout
-# The layout is release 1.2's with a metal-only ECO (eco/release.mk): the
-# groups read the ECO's build and sign off with its configuration, which
-# also bars any change to release 1.2's cells and base layers.
+# The layout is release 1.2's with a metal-only ECO (eco/release.mk). Its
+# sign-off configuration also bars any change to release 1.2's cells, base
+# layers and clock tree.
 # Sign-off writes its figures to runs/signoff.csv (--record). Each group is a
 # make of its own with its own job slots, so that a group's recipes never
 # wait for another's: sign-off on JOBS threads, the own checks on OWN_JOBS
@@ -70,9 +80,9 @@ OWN_JOBS ?= 2
 SIGNOFF_LOGS = build/signoff/logs
 GROUP_TIME = /usr/bin/time -f "%e s, %M KB peak"
 SIGNOFF_GROUPS = run own views
-SIGNOFF_TARGETS_run = CONFIG=$(RELEASE_CONFIG) COMPARE_FLOW=$(RELEASE_BUILD)/flow signoff-run
-SIGNOFF_TARGETS_own = $(RELEASE_OWN_VARS) -j $(OWN_JOBS) --output-sync=line signoff-own release-check-spares-table
-SIGNOFF_TARGETS_views = $(RELEASE_VIEW_VARS) signoff-views
+SIGNOFF_TARGETS_run = signoff-run
+SIGNOFF_TARGETS_own = -j $(OWN_JOBS) --output-sync=line signoff-own release-check-spares-table
+SIGNOFF_TARGETS_views = signoff-views
 signoff: release-layout
 	@mkdir -p $(SIGNOFF_LOGS)
 	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
@@ -90,7 +100,7 @@ signoff: release-layout
 	exit $$status
 
 signoff-run:
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory compare-timing SIGNOFF_OUT=$(SIGNOFF_OUT) COMPARE_FLOW=$(COMPARE_FLOW)
 
 signoff-own: netlist-checks check-upf check-upf-fail pin-map pin-map-fail check-spares check-spares-fail
@@ -101,7 +111,6 @@ signoff-views: ir-final ir-final-fail
 
 # the flow's and sign-off's ten worst endpoints of each side, in each mode
 SIGNOFF_OUT ?= build/signoff/umbrine_rce
-COMPARE_FLOW ?= build/flow
 COMPARE_MODES = func shift off
 compare-timing:
 	@for mode in $(COMPARE_MODES); do \

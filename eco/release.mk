@@ -25,7 +25,6 @@ RELEASE_FLOW = $(RELEASE_DIR)/flow
 RELEASE_DB = $(RELEASE_FLOW)/db
 RELEASE_MAP = $(PROJECT_ROOT)/eco/abort_order.tcl
 RELEASE_SPARES = $(PROJECT_ROOT)/eco/abort_order_spares.tsv
-RELEASE_CONFIG = signoff/umbrine_rce_eco2.toml
 
 
 .PHONY: base-layout release-synth release-layout release-check-spares-table release-picture release-clock-report
@@ -103,11 +102,6 @@ $(RELEASE_FLOW)/reports/masks.txt: $(RELEASE_FLOW)/stamps/masks
 	@cat $@
 
 release-layout: $(RELEASE_DB)/1_synth.v $(RELEASE_DB)/6_final.gds $(RELEASE_FLOW)/reports/masks.txt
-
-# Own checks and views of the ECO's layout, with the table of used spares
-RELEASE_OWN_VARS = FINAL_DB=$(RELEASE_BUILD)/flow/db/6_final.odb FINAL_NETLIST=$(RELEASE_BUILD)/flow/db/6_final.v \
-  USED_SPARES=$(RELEASE_SPARES)
-RELEASE_VIEW_VARS = IR_DB=$(RELEASE_BUILD)/flow/db/6_final.odb HANDOFF_DB=$(RELEASE_BUILD)/flow/db/6_final.odb
 
 # The table of used spares on release 1.2's layout must fail, since there
 # every listed spare is still tied
