@@ -1023,3 +1023,73 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 0
      - 16,463
      - `Release 1.2 layout, build rel-678cdf0 <rel-678cdf0.rst>`_
+   * - bench-frame-error
+     - f10a39b (testbench) on the RTL of 7447c61 and 4857fc3
+     - Verilator at LANES = 4, the abort, power and frame_errors runs with ``frame_error_against_stop``: on release 1.2's RTL (7447c61) the abort and power runs fail at the step whose bad beat is accepted in the cycle before the one that sees CTRL.ABORT or the power-down (IRQ_STATUS 00000006 for 00000004, STATUS 0006002c for 00060028 and 0000002e for 00000028); on 4857fc3 all three pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - ci-f10a39b
+     - f10a39b
+     - CI from a clean clone with an empty home, beside the placement stages of clean-4857fc3: 20.3 minutes (1,216 s), passed; bench 16 of 16, lines 99.6%, branches 99.4%, mutants 27 of 30 and 19 of 20, ``make bench-lanes`` at LANES = 2 and 8 (latencies 19,763 and 7,256 cycles), toggles 92.5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - clean-4857fc3
+     - 4857fc3 (flow files as 850687d)
+     - ``make signoff`` of release 1.3's RTL from an empty build, stopped by the end of its session in the routed ECO's second round: tree repair -117.6 ps, global route -79.7 ps, detailed route -102.5 ps (hold -14.9 ps); routed ECO -27.3 ps after the flavour rounds and -18.0 ps after sizing (clean-2e5d133: -73.8, -50.6, -31.7 and -2.2 ps). Not a release
+     - -18.0 (routed ECO)
+     - -2.69 (flavour rounds)
+     - -10.2 ps before the ECO's hold repair
+     - 0
+     - 0
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - eco2-2343445
+     - 2343445 (rel-678cdf0's final database)
+     - ``make release-layout``: release 1.2's stages kept by their stamps, metal-only ECO with 2 spares and 5 nets rerouted (0 markers, 29.4 minutes), final stage: func setup +4.0 ps, hold +8.1 ps; 60.4 minutes to the mask list (M1 to M5 changed)
+     - +4.0 (flow)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 16,463
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - signoff-14
+     - 05594c2 (eco2-2343445's final database)
+     - ``make signoff JOBS=12``: ``signoff run signoff/umbrine_rce_eco2.toml --record`` SIGNOFF PASS, 29 passed (frozen 10 of 10, goals 6 of 6, equiv 12,445 registers, gatesim 24 of 24); own checks and views passed; 98.4 minutes
+     - +2.9 (sign-off, SS)
+     - 0
+     - +8.1 ps (FF, into an SRAM, est.)
+     -
+     - 0
+     - 16,463
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - clock-report-eco2
+     - 723f15c (eco2-2343445's final database)
+     - ``make release-clock-report``: every figure as in clock-report-850687d (``clk`` means 497.1, 379.0 and 312.8 ps, port registers within 38.4 ps at SS, worst tree pin slew 58.4 ps at TT)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - ci-723f15c
+     - 723f15c
+     - CI from a clean clone with an empty home, beside the release run release-1.3 and the clock report: 26.5 minutes (1,587 s), passed; toggle coverage 92.5%
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_

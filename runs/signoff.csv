@@ -31,3 +31,19 @@ umbrine_rce_eco1,setup_slack_ns,0.008794
 umbrine_rce_eco1,synth_cells,114769
 umbrine_rce_eco1,timed_endpoints,78452
 umbrine_rce_eco1,wire_length_um,853237
+umbrine_rce_eco2,bench_cycles,10911
+umbrine_rce_eco2,bench_latency_cycles,10911
+umbrine_rce_eco2,bench_overlap_end_ns,7421
+umbrine_rce_eco2,bench_overlap_start_ns,6510
+umbrine_rce_eco2,cell_area_um2,16462.8
+umbrine_rce_eco2,core_area_um2,50681.3
+umbrine_rce_eco2,die_area_um2,51312.9
+umbrine_rce_eco2,excepted_endpoints,0
+umbrine_rce_eco2,exceptions,5
+umbrine_rce_eco2,hold_slack_ns,0.008051
+umbrine_rce_eco2,period_ns,0.8889
+umbrine_rce_eco2,power_mw,83.0204
+umbrine_rce_eco2,setup_slack_ns,0.002855
+umbrine_rce_eco2,synth_cells,114307
+umbrine_rce_eco2,timed_endpoints,78469
+umbrine_rce_eco2,wire_length_um,878662

@@ -10,15 +10,16 @@ reads the taps in delay order on a 128-bit AXI4-Stream. The block is built in
 ASAP7 for a 1.125 GHz core clock, with eight 256 x 128 SRAMs. Everything but
 the controller sits on a switched supply.
 
-![Final layout of build rel-678cdf0 (run rel-678cdf0): SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
+![Final layout of build eco2-2343445 (release 1.3, run eco2-2343445): release 1.2's layout with two spare cells wired in metal; SRAMs (green), switched cells (blue), always-on region (magenta outline) with the controller (purple), clamps (cyan), spare cells (yellow) and other always-on cells (orange), tap and pwr pins (red), with enlarged views of the north end and the tap crossing](runs/route.png)
 
 ## Releases
 
 | Version | Commit | Layout build | Sign-off run | Release-bars run | Record, with the views' checksums |
 |---|---|---|---|---|---|
-| 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 | release-1.0 | `runs/release-1.0.rst` |
+| 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 (SIGNOFF FAIL: the out-of-memory killer stopped its routing check, which passed alone in routing-6) | release-1.0 | `runs/release-1.0.rst` |
 | 1.1 | ea7d6ec | clean-ea7d6ec | signoff-11 | release-1.1 | `runs/clean-ea7d6ec.rst` |
 | 1.2 | 850687d | rel-678cdf0 (clean-2e5d133's stages up to the detailed route) | signoff-13 | release-1.2 | `runs/rel-678cdf0.rst` |
+| 1.3 | 723f15c | eco2-2343445 (rel-678cdf0's final database and a metal-only ECO) | signoff-14 | release-1.3 (running) | `runs/eco2-2343445.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
 rebuild its layout, views and sign-off.
@@ -39,66 +40,97 @@ capture registers on input paths. Commit 850687d has the same flow files;
 a clean `make signoff` of it from an empty build folder was not run, and
 gives this layout only as far as the stages repeat (clean-ea7d6ec's
 stages up to the routed ECO printed the same figures as clean-e90ddf2's). The metal-only ECO that first made the frame TLAST change on
-release 1.1's layout (`eco/`, `signoff/umbrine_rce_eco1.toml`, record
+release 1.1's layout (`eco/eco.mk`, `eco/frame_tlast*`, `signoff/umbrine_rce_eco1.toml`, record
 `runs/eco1-653a25f.rst`) runs at commit 819e1ab. It carries the RTL before
 the mends, it is not a release, and later commits leave it out of the build
 and CI.
 
+Release 1.3 mends the order of a frame error and an abort or power-down
+(design review, DR-32): a beat that breaks a frame rule, accepted in the
+cycle before the datapath sees CTRL.ABORT or a power-down, no longer also
+raises ABORT and sets STATUS.ABORTED. Registers, ports and ID are those of
+release 1.2. Its layout is release 1.2's final database with a metal-only
+ECO (`eco/release.mk`): a NOR2 and an inverter of the spare unit `lanes_15`
+feed the frame error into the AOI21 that gives `abort_raise` (see the plan,
+Release 1.3). `make signoff` rebuilds release 1.2's layout from a copy of
+the tree whose `rce_core` `eco/release_1_2.patch` turns back into release
+1.2's, and a build folder of release 1.2 stands as it is, since the stages'
+stamps hash contents. A layout of release 1.3's RTL by the whole flow (build
+clean-4857fc3) missed setup by 18.0 to 27.3 ps in its routed ECO and was
+stopped.
+
 ## Targets and results
 
-Release 1.2 is signed off. Its layout is build rel-678cdf0 (see
-Releases). `make signoff JOBS=12` in a clean clone of commit 850687d, with
-that build folder moved in, rebuilt nothing of the layout but the GDS
-stream and ran sign-off, the own checks and the hand-off views side by
-side in 75.0 minutes. Its `signoff run --record` (run signoff-13, every
-mode at every corner) gave SIGNOFF PASS with 28 checks passed, and
-`signoff run --release` on the same layout (run release-1.2) passed the
-release bars (SIGNOFF PASS, 29 passed). The own checks and the hand-off views passed. The record is
-`runs/rel-678cdf0.rst`; build clean-2e5d133, whose sign-off run signoff-12
-missed setup by 3.3 ps, is recorded in `runs/clean-2e5d133.rst`, and the
-figures of release 1.1 are from build clean-ea7d6ec (signoff-11, record
-`runs/clean-ea7d6ec.rst`).
+Release 1.3 is signed off. Its layout is build eco2-2343445 (see
+Releases): `make release-layout` in a clean clone of commit 2343445, with
+rel-678cdf0's build folder copied in, kept every stage of release 1.2 and
+made the metal-only ECO, the final stage and the GDS. `make signoff
+JOBS=12` in the same clone at commit 05594c2 rebuilt nothing of either
+layout and ran sign-off, the own checks and the hand-off views side by side
+in 98.4 minutes; commit 723f15c, the release, only makes the values that
+05594c2 gave the groups the Makefile's defaults. Its `signoff run --record` (run signoff-14, every mode at
+every corner, with the check that no cell, base layer or clock tree of
+release 1.2 changed) gave SIGNOFF PASS with 29 checks passed, and
+the release bars (`signoff run --release`, run release-1.3) were still running when this was written. The own checks and the hand-off views passed. The
+record is `runs/eco2-2343445.rst`; release 1.2's figures are from build
+rel-678cdf0 (signoff-13, record `runs/rel-678cdf0.rst`).
 
 Paths that touch `fakeram_256x128` are timed with its typical-only view and
 twice the cell derate (10%), and its power is what its Liberty and the
 macro power of the sign-off configuration state. Figures that rest on that
 model are marked as estimates (est.).
 
-| Target | Requirement | Release 1.2, rel-678cdf0 (signoff-13) | Release 1.1, clean-ea7d6ec (signoff-11) |
+| Target | Requirement | Release 1.3, eco2-2343445 (signoff-14) | Release 1.2, rel-678cdf0 (signoff-13) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +2.8 ps (`tap_tready` to `u_core/u_output/tap_tdata[21]`; -3.3 ps on clean-2e5d133 before the leaf delay, signoff-12); output budgets +38.5 ps | registers +8.8 ps; output budgets +27.4 ps; paths through the SRAMs +73.1 ps (est.) |
-| Hold at every corner | slack >= 0 | +8.1 ps at FF (into an SRAM, est.), +17.5 ps at TT, +25.0 ps at SS; output hold +35.5 ps at FF | +12.0 ps at FF, +20.5 ps at TT, +32.5 ps at SS; output hold +34.9 ps |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps, worst 295.8 ps at SS (`u_core/_6622_/B`); capacitance worst 10.65 fF against 23.04 fF | worst 304.5 ps; 12.99 fF |
-| Clock pins | 60 ps slew at TT, port registers within 5% of the period | worst 44.5 ps at TT; `clk` port registers within 38.4, 30.0 and 25.5 ps of the mean at SS, TT and FF against 44.4 ps | 47.4 ps; 18.8, 16.7 and 15.4 ps |
-| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles (19,763 at LANES = 2 and 7,256 at 8, `make bench-lanes`) | 10,911 cycles |
-| Cells (the specification's estimate) | about 50,000 | 114,361 after synthesis; the size is set by the function, not padded | 114,734 |
-| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0352e5; the 1,300 spare cells are added after synthesis and do not count | 1.0381e5 |
-| SLVT share | at most 25% of cells | 21.0% after the routed ECO's flavour rounds (its 33 leaf swaps are RVT) | 20.7% |
-| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,463 um2 | the same outline, cell area 16,494 um2 |
-| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps under the workload: VDD_SW 2.35%, VDD_AON 1.15%, VSS 2.21% (est.) | 1.16, 1.16, 0.71%; own 2.35, 1.05, 2.47% |
-| Power under the workload | recorded | 83.0 mW at TT over the overlap window (est.) | 83.4 mW |
-| Testbench on RTL and netlists | every run passes | bench 16 of 16 items (12 runs); gatesim 24 of 24; `make bench-lanes` at LANES = 2 and 8 | bench 15 of 15; gatesim 22 of 22 |
-| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; survivors as in release 1.1 (see Open) | 27 of 30, 19 of 20 |
-| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.5% (run ci-e07c364) | lines 99.6%, branches 99.4%; toggles 92.4% |
-| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6 (12,445 registers), rtl 7 of 7 (9 of 12,657 register next states on random cycles) | equiv 6 of 6, rtl 7 of 7 |
-| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains, 12,433 flip-flops, 100 spare flip-flops set apart) pass, each failure case caught | the same checks pass |
-| UPF against the layout | the project's check passes, and fails on a wrong element | passes (165 clamps); the wrong element is caught | passes (164 clamps) |
-| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units; `make check-spares` passes and catches both planted faults | the same |
-| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | no overflow; 0 router markers after the routed ECO; 0 of 126,090 signal nets open | the same, 0 of 126,483 open |
-| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | drc and lvs pass |
-| Hand-off views | read back within 10 ps of flat timing | 453 port checks within 3.5, 3.8 and 4.4 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught | within 2.6, 3.0 and 3.3 ps |
-| Clean layout and sign-off | inside one working session | not met in one piece: the flow to the GDS 167.8 minutes (clean-2e5d133), the routed ECO to the GDS again 67.8 minutes (rel-678cdf0), the three sign-off groups 75.0 minutes | 174.2 minutes in all |
+| Core clock, setup at SS 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 after routing | registers +2.9 ps (`tap_tready` to `u_core/u_output/tap_tdata[21]`); output budgets +38.5 ps; the paths that the ECO changed +359.9 ps or more | registers +2.8 ps (`tap_tready` to `u_core/u_output/tap_tdata[21]`; -3.3 ps on clean-2e5d133 before the leaf delay, signoff-12); output budgets +38.5 ps |
+| Hold at every corner | slack >= 0 | +8.1 ps at FF (into an SRAM, est.), +17.5 ps at TT, +25.0 ps at SS; output hold +35.5 ps at FF | +8.1 ps at FF (into an SRAM, est.), +17.5 ps at TT, +25.0 ps at SS; output hold +35.5 ps at FF |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over 320 ps, worst 295.8 ps at SS (`u_core/_6622_/B`); capacitance worst 10.65 fF against 23.04 fF | 0 pins over 320 ps, worst 295.8 ps at SS (`u_core/_6622_/B`); capacitance worst 10.65 fF against 23.04 fF |
+| Clock pins | 60 ps slew at TT, port registers within 5% of the period | worst 44.8 ps at TT; `clk` port registers within 38.4, 30.0 and 25.5 ps of the mean at SS, TT and FF against 44.4 ps | worst 44.5 ps at TT; `clk` port registers within 38.4, 30.0 and 25.5 ps of the mean at SS, TT and FF against 44.4 ps |
+| Latency, last tone to last tap (LANES = 4, `tap_tready` high) | at most 11,000 cycles | 10,911 cycles (19,763 at LANES = 2 and 7,256 at 8, `make bench-lanes`, run ci-f10a39b) | 10,911 cycles (19,763 at LANES = 2 and 7,256 at 8, `make bench-lanes`) |
+| Cells (the specification's estimate) | about 50,000 | release 1.2's cells, two spares wired; 114,307 in the netlist that sign-off compares (`rce_core` from release 1.3's synthesis) | 114,361 after synthesis; the size is set by the function, not padded |
+| Cells, sign-off bar | synthesized cells, buffers and ties aside, at most 1.5 times the 100,000 set | 1.0346e5 | 1.0352e5; the 1,300 spare cells are added after synthesis and do not count |
+| SLVT share | at most 25% of cells | 21.0%, release 1.2's cells | 21.0% after the routed ECO's flavour rounds (its 33 leaf swaps are RVT) |
+| Outline | 4.5:1 strip at 52% starting utilization, die at most 51,313 um2 | release 1.2's outline and cells, cell area 16,463 um2 | die 107.19 x 478.71 um (51,313 um2), core 50,681 um2, cell area 16,463 um2 |
+| Static IR drop at 1.25 times the overlap power | under 3% per rail | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps: VDD_SW 2.35%, VDD_AON 1.15%, VSS 2.21% (est.) | sign-off: VDD_SW 1.17%, VSS 1.25%, VDD_AON 0.78% (est.); own maps under the workload: VDD_SW 2.35%, VDD_AON 1.15%, VSS 2.21% (est.) |
+| Power under the workload | recorded | 83.0 mW at TT over the overlap window (est.) | 83.0 mW at TT over the overlap window (est.) |
+| Testbench on RTL and netlists | every run passes | bench 16 of 16 items (12 runs, the abort and power runs sweep a frame error against the abort and the power-down); gatesim 24 of 24 on the merged and the final netlist | bench 16 of 16 items (12 runs); gatesim 24 of 24; `make bench-lanes` at LANES = 2 and 8 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30, 19 of 20; survivors as before (see Open) | 27 of 30, 19 of 20; survivors as in release 1.1 (see Open) |
+| Coverage | lines 90%, branches 90%, toggles 85% | lines 99.6%, branches 99.4%; toggles 92.5% (run ci-723f15c) | lines 99.6%, branches 99.4%; toggles 92.5% (run ci-e07c364) |
+| Netlist against synthesis and RTL | equiv and rtl pass | equiv 6 of 6 (12,445 registers, against the merged netlist), rtl 7 of 7 | equiv 6 of 6 (12,445 registers), rtl 7 of 7 (9 of 12,657 register next states on random cycles) |
+| Crossings, four-state and scan shift simulations on the final netlist | pass, and fail on planted faults | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains) pass, each failure case caught | sign-off crossings pass; own crossing check, four-state power and reset simulations and scan shift (9 chains, 12,433 flip-flops, 100 spare flip-flops set apart) pass, each failure case caught |
+| UPF against the layout | the project's check passes, and fails on a wrong element | passes (165 clamps); the wrong element is caught | passes (165 clamps); the wrong element is caught |
+| Spare cells | about 1% to 2% of the cells, tied, in their domains | 1,300 cells in 100 units, 2 of them used by the ECO; `make check-spares` with the table of used spares passes and catches both planted faults, and the table fails on release 1.2's layout | 1,300 cells in 100 units; `make check-spares` passes and catches both planted faults |
+| Routing on M2 to M7 | no overflow, no router violation, sign-off routing | 0 router markers after the ECO's route, 5 nets rerouted; 0 of 126,092 signal nets open; M6 and above unchanged | no overflow; 0 router markers after the routed ECO; 0 of 126,090 signal nets open |
+| DRC and LVS | SIGNOFF PASS | drc passes; lvs passes | drc passes; lvs passes |
+| Hand-off views | read back within 10 ps of flat timing | 453 port checks within 3.5, 3.8 and 4.3 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught | 453 port checks within 3.5, 3.8 and 4.4 ps and 183 output hold checks within 3.5, 3.5 and 4.1 ps at SS, TT and FF; 13 of 13 planted faults caught |
+| Clean layout and sign-off | inside one working session | not met in one piece: release 1.2's layout as in rel-678cdf0, the ECO, final stage, GDS and mask comparison 60.4 minutes, the three sign-off groups 98.4 minutes; the clean flow of release 1.3's RTL (clean-4857fc3) missed setup | not met in one piece: the flow to the GDS 167.8 minutes (clean-2e5d133), the routed ECO to the GDS again 67.8 minutes (rel-678cdf0), the three sign-off groups 75.0 minutes |
 
 ## What is closed and what is open
 
-The current layout is build rel-678cdf0's, the layout of release 1.2,
-signed off by run signoff-13 (commit 850687d). Release 1.1, build
-clean-ea7d6ec (signoff-11), is the release before it.
-The RTL was frozen at commit b75b432, with four later changes whose reasons
-come from sign-off reports (see the plan, RTL freeze), and release 1.2 adds
-the frame TLAST mode and four mends (see the plan, Release 1.2).
+The current layout is build eco2-2343445's, the layout of release 1.3,
+signed off by run signoff-14 (commit 05594c2). It is release 1.2's layout
+(build rel-678cdf0, signoff-13, commit 850687d) with two spare cells wired
+in metal. The RTL was frozen at commit b75b432, with four later changes
+whose reasons come from sign-off reports (see the plan, RTL freeze), release
+1.2 adds the frame TLAST mode and four mends (see the plan, Release 1.2),
+and release 1.3 one more mend (see the plan, Release 1.3).
 
 Closed:
+- Release 1.3 RTL: a beat that breaks a frame rule, accepted in the cycle
+  before the datapath sees CTRL.ABORT or a power-down, raises FRAME_ERROR
+  alone and leaves ABORTED as it was (`abort_raise` leaves out a cycle with
+  `frame_error`, DR-32). The abort and power runs sweep such a beat over ten
+  steps against the abort and the power-down; both fail on release 1.2's
+  RTL at the step one cycle before the one that sees the request (run
+  bench-frame-error) and pass on release 1.3's RTL and on its final netlist
+  (gatesim of signoff-14).
+- Release 1.3 layout: the metal-only ECO on release 1.2's final database
+  (`eco/release.mk`, `eco/abort_order.tcl`) wires a NOR2 and an inverter
+  of spare unit `lanes_15` and reroutes 5 nets with 0 markers. Sign-off
+  (signoff-14) bars any added, removed, moved or resized cell and any
+  change to the base layers, clock tree, pins and M7 to M9 against release
+  1.2's database, and proves the final netlist's registers equal to a
+  netlist that takes `rce_core` from release 1.3's synthesis.
 - Setup at SS on release 1.2's layout: clean-2e5d133 missed it by 3.3 ps
   on `tap_tready` into the output unit's `tap_tdata` registers, whose
   clocks came up to 14.0 ps ahead of the `clk` mean from which the input
@@ -184,6 +216,12 @@ Closed:
   spare carries no data path until an ECO uses it, so no timing check sees
   this skew, and an ECO that wires that flip-flop must time it with its own
   latency.
+- `make compare-timing` ran after signoff-14: in func and off mode the
+  ten worst endpoints of each side agree within 1.2 ps for setup (flow
+  +4.0 ps, sign-off +2.9 ps on `tap_tdata[21]`) and 0.0 ps for hold; in
+  shift mode 16 of sign-off's 30 listed hold endpoints have no path in the
+  flow's session, as on release 1.2's layout, and the rest agree within
+  2.4 ps.
 - `make compare-timing` ran after signoff-13: in func and off mode the
   ten worst endpoints of each side agree within 1.2 ps for setup (flow
   +4.0 ps, sign-off +2.8 ps on `tap_tdata[21]`) and 0.0 ps for hold; in
@@ -206,20 +244,44 @@ Closed:
   rel-678cdf0's layout.
 
 Open:
+- The layout of release 1.3's RTL by the whole flow misses setup: build
+  clean-4857fc3 reached -27.3 ps after the routed ECO's flavour rounds and
+  -18.0 ps after its sizing, on the paths from `tap_tready` into the output
+  unit's `tap_tdata` registers (13 cells, 360 ps of input budget), where
+  release 1.2's layout keeps 4.0 ps in the flow. A small change to the
+  netlist moves that margin by tens of picoseconds, so the next change
+  that needs a new layout needs a shallower `tap_tready` cone or more
+  budget first. The ingress's `sample_q` registers also sit 90 to 130 um
+  from their `tone_tdata` pins in both layouts.
+- Release 1.3's layout does not come from one clean make: release 1.2's
+  stages are clean-2e5d133's and rel-678cdf0's (a clean `make signoff` of
+  850687d from an empty build folder was not run), and make kept them
+  because the copy that `eco/release.mk` makes has the same content. A
+  change to any flow script that release 1.2's stages read changes that
+  copy too and makes make rebuild release 1.2's layout from that stage,
+  which need not give the same layout.
 - The clean layout and sign-off of release 1.2 did not run in one piece:
   the stages up to the detailed route are clean-2e5d133's (commit
-  2e5d133), the rest rel-678cdf0's (commit 678cdf0), and make kept the
-  former because their content is the same at 678cdf0 and 850687d. A clean
-  `make signoff` of 850687d from an empty build folder was not run.
+  2e5d133), the rest rel-678cdf0's (commit 678cdf0).
 - The routed ECO's leaf delay works around wrong worst slack figures of
   OpenSTA's incremental update after clock buffer swaps and a clock
   measurement (-989.5 and -1,550.0 ps); the cause was not found, and the
   full update after each swap added about 8 minutes to the measuring
   session.
-- The integration guide's tables of IR drop, scan chains, port slack and
-  the views' read-back give release 1.1's layout; release 1.2's figures for
-  them stand in the guide's introduction and its port sign-off section, and
-  its clock report table is release 1.2's.
+- `eco/spare_eco.tcl` and `eco/spare_eco_apply.tcl` repeat most of
+  `eco/frame_tlast.tcl` and `eco/frame_tlast_apply.tcl`, which stay as
+  they ran at commit 819e1ab, and the driver's restart on DRT-1231 repeats
+  the routed ECO's in `flow/scripts/5_3_eco.tcl`. One procedure could
+  serve both; changing the routed ECO's script would change release 1.2's
+  stamps (see above).
+- The integration guide gives release 1.3's figures in every table that
+  comes from a final layout (run signoff-14's make and clock-report-eco2).
+  Three of its statements rest on older builds and were not traced to a
+  file of this layout: the place of `spare_aon_00_flop` by the clamps
+  (release 1.1's record), the split of the switched spare flip-flops
+  between the domain clock and the gated clocks (63 and 33, given for
+  clean-e90ddf2, with no file or record behind it) and the 165.0 ps by
+  which the late view overstated output hold (clean-698f630's record).
 - Four mutant survivors have no test: an unreset smoother after `rst_n`,
   the second smoother's inverted `done`, the controller's clock enable held
   at 1 while `test_mode` is high, and the scan clamp gate's `test_mode`
@@ -292,28 +354,37 @@ with its failure case, and the SPEF comparison's failure case. A CI run of
 commit e07c364 took 17.7 minutes from a clean clone with an empty home,
 alone on the machine (run ci-e07c364), against an aim of 20, and one of
 commit 850687d 28.8 minutes beside the release run of release 1.2 and the
-clock report (run ci-850687d).
+clock report (run ci-850687d), and one of commit 723f15c 26.5 minutes
+beside the release run of release 1.3 and its clock report (run
+ci-723f15c).
 
-`make signoff` builds the rest of the flow (placement repair with the tie
-and spare cells, clock trees, routing, the routed ECO, fill, the final views
-and the GDS) and then runs three groups side by side, each a make of its
-own with its own job slots and its log in `build/signoff/logs/`:
+`make signoff` builds release 1.3's layout (`make release-layout`, in
+`eco/release.mk`): release 1.2's layout by the whole flow (placement repair
+with the tie and spare cells, clock trees, routing, the routed ECO, fill,
+the final views and the GDS) in `build/base/`, from a copy of the tree
+whose RTL `eco/release_1_2.patch` turns back into release 1.2's, then the
+metal-only ECO, its final stage, its GDS and the list of changed masks in
+`build/release/`. It then runs three groups side by side on that layout,
+each a make of its own with its own job slots and its log in
+`build/signoff/logs/`:
 
-- the whole sign-off, `signoff run --record` on `JOBS` threads, which writes
-  its figures to `runs/signoff.csv`, followed by `make compare-timing`,
+- the whole sign-off, `signoff run signoff/umbrine_rce_eco2.toml --record`
+  on `JOBS` threads, which writes its figures to `runs/signoff.csv`, followed by `make compare-timing`,
   which lists the flow's and sign-off's ten worst endpoints of each side
   together in func, shift and off mode;
 - the project's own checks on the final layout, on `OWN_JOBS` (2) slots:
   `make netlist-checks` (the crossing check on the database and the
   netlist, the four-state power and reset simulations and the scan shift
   simulation, each with its planted fault), `make check-upf`, `make
-  pin-map` and `make check-spares`, with their failure cases;
+  pin-map` and `make check-spares` (with `eco/abort_order_spares.tsv`, the
+  spares that the ECO uses), with their failure cases, and the same table on
+  release 1.2's layout, where it must fail;
 - the static IR maps under the workload (`make ir-final`, writing
   `runs/ir_final_*.png`) and then the hand-off views (below), whose
   sessions run four at a time.
 
-The release bars are then judged by `signoff run signoff/umbrine_rce.toml
---release --out build/signoff/release`, after `make signoff` has ended: the
+The release bars are then judged by `signoff run
+signoff/umbrine_rce_eco2.toml --release --out build/signoff/release`, after `make signoff` has ended: the
 two sign-off runs side by side do not fit in 47 GB (signoff-6).
 
 Results go to `build/`, which can be a link to a cache folder. The flow's
@@ -330,15 +401,16 @@ minutes.
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff/`
-from the final database, and `make handoff-check` reads them back (LEF and
+from release 1.3's final database (`build/release/flow/db/6_final.odb`), and `make handoff-check` reads them back (LEF and
 Liberty into OpenROAD, the netlist linked against them, the GDS top cell and
 size in KLayout, and the late and early Liberty port arcs against flat
 timing at each corner); `make handoff-fail` damages each view once and must
 see it caught.
 `build/handoff/manifest.txt` gives the size and SHA-256 of every view;
 those of release 1.0 are in `runs/release-1.0.rst`, those of release 1.1
-in `runs/clean-ea7d6ec.rst` and those of release 1.2 in
-`runs/rel-678cdf0.rst`.
+in `runs/clean-ea7d6ec.rst`, those of release 1.2 in
+`runs/rel-678cdf0.rst` and those of release 1.3 in
+`runs/eco2-2343445.rst`.
 
 | View | File | Contents |
 |---|---|---|
