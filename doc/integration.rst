@@ -54,8 +54,8 @@ and the goals found no cell added, removed, moved or resized. Equivalence
 was proved against the synthesized netlist of release 1.3 (``rce_core`` from
 release 1.3's RTL, every other module from release 1.2's), and the
 four-state simulations of the final netlist passed, the abort and power runs
-that fail on release 1.2's RTL among them. The release bars of release 1.3
-(run release-1.3) are not covered by this guide.
+that fail on release 1.2's RTL among them. The release bars passed on the
+same layout (run release-1.3, SIGNOFF PASS, 30 passed).
 
 The SRAM (``fakeram_256x128``) has a typical view only. Sign-off times the
 paths that touch it with that view and twice the cell derate (10%), and its

@@ -280,3 +280,20 @@ mutants and coverage through sign-off, ``make bench-lanes`` at LANES = 2
 and 8 (19,763 and 7,256 cycles), toggle coverage 92.5%, every planted flow
 fault caught. The later commits change only ``README.md``, ``doc/`` and
 ``runs/``, which ``make test`` does not read.
+
+Release bars (run release-1.3)
+------------------------------
+
+``signoff run signoff/umbrine_rce_eco2.toml --release -j 10 --out
+build/signoff/release`` in the same clone, after ``make signoff`` had
+ended, on the same layout, beside CI and the clock report: 4,856 s (80.9
+minutes), peak 19.4 GB::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  routing      5 of 5 items passed, 4832 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS umbrine_rce_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is commit 723f15c, layout eco2-2343445, sign-off run signoff-14
+and release run release-1.3.

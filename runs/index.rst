@@ -1093,3 +1093,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - release-1.3
+     - 723f15c (eco2-2343445's final database)
+     - ``signoff run signoff/umbrine_rce_eco2.toml --release``: SIGNOFF PASS, 30 passed, record 18 of 18, goals 6 of 6; 80.9 minutes beside CI and the clock report
+     - +2.9 (sign-off, SS)
+     - 0
+     - +8.1 ps (FF, into an SRAM, est.)
+     -
+     - 0
+     - 16,463
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_

@@ -19,7 +19,7 @@ the controller sits on a switched supply.
 | 1.0 | 9a7f899 | clean-9a7f899 (route-5's layout) | signoff-6 (SIGNOFF FAIL: the out-of-memory killer stopped its routing check, which passed alone in routing-6) | release-1.0 | `runs/release-1.0.rst` |
 | 1.1 | ea7d6ec | clean-ea7d6ec | signoff-11 | release-1.1 | `runs/clean-ea7d6ec.rst` |
 | 1.2 | 850687d | rel-678cdf0 (clean-2e5d133's stages up to the detailed route) | signoff-13 | release-1.2 | `runs/rel-678cdf0.rst` |
-| 1.3 | 723f15c | eco2-2343445 (rel-678cdf0's final database and a metal-only ECO) | signoff-14 | release-1.3 (running) | `runs/eco2-2343445.rst` |
+| 1.3 | 723f15c | eco2-2343445 (rel-678cdf0's final database and a metal-only ECO) | signoff-14 | release-1.3 | `runs/eco2-2343445.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
 rebuild its layout, views and sign-off.
@@ -71,7 +71,8 @@ in 98.4 minutes; commit 723f15c, the release, only makes the values that
 05594c2 gave the groups the Makefile's defaults. Its `signoff run --record` (run signoff-14, every mode at
 every corner, with the check that no cell, base layer or clock tree of
 release 1.2 changed) gave SIGNOFF PASS with 29 checks passed, and
-the release bars (`signoff run --release`, run release-1.3) were still running when this was written. The own checks and the hand-off views passed. The
+`signoff run --release` on the same layout (run release-1.3) passed the
+release bars (SIGNOFF PASS, 30 passed). The own checks and the hand-off views passed. The
 record is `runs/eco2-2343445.rst`; release 1.2's figures are from build
 rel-678cdf0 (signoff-13, record `runs/rel-678cdf0.rst`).
 
@@ -242,6 +243,8 @@ Closed:
   clean-ea7d6ec's layout.
 - Release 1.2 (release-1.2): SIGNOFF PASS with the release bars on
   rel-678cdf0's layout.
+- Release 1.3 (release-1.3): SIGNOFF PASS with the release bars on
+  eco2-2343445's layout (30 passed, record 18 of 18, goals 6 of 6).
 
 Open:
 - The layout of release 1.3's RTL by the whole flow misses setup: build
