@@ -3,15 +3,6 @@
 SHELL := /bin/bash
 CONFIG := signoff/umbrine_rce.toml
 
-# Release 1.3's layout (eco/release.mk), which the own checks, the IR maps,
-# the hand-off views and the timing comparison read
-FINAL_DB ?= build/release/flow/db/6_final.odb
-FINAL_NETLIST ?= build/release/flow/db/6_final.v
-USED_SPARES ?= eco/abort_order_spares.tsv
-IR_DB ?= $(FINAL_DB)
-HANDOFF_DB ?= $(FINAL_DB)
-COMPARE_FLOW ?= build/release/flow
-SIGNOFF_CONFIG ?= signoff/umbrine_rce_eco2.toml
 PYTHON ?= python3
 JOBS ?= 8
 

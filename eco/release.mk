@@ -26,6 +26,15 @@ RELEASE_DB = $(RELEASE_FLOW)/db
 RELEASE_MAP = $(PROJECT_ROOT)/eco/abort_order.tcl
 RELEASE_SPARES = $(PROJECT_ROOT)/eco/abort_order_spares.tsv
 
+# The ECO's layout is the one that the sign-off run, the own checks, the IR
+# maps, the hand-off views and the timing comparison read
+SIGNOFF_CONFIG ?= signoff/umbrine_rce_eco2.toml
+COMPARE_FLOW ?= $(RELEASE_BUILD)/flow
+FINAL_DB ?= $(RELEASE_BUILD)/flow/db/6_final.odb
+FINAL_NETLIST ?= $(RELEASE_BUILD)/flow/db/6_final.v
+USED_SPARES ?= $(RELEASE_SPARES)
+IR_DB ?= $(FINAL_DB)
+HANDOFF_DB ?= $(FINAL_DB)
 
 .PHONY: base-layout release-synth release-layout release-check-spares-table release-picture release-clock-report
 
@@ -122,4 +131,4 @@ release-picture: $(RELEASE_DB)/6_final.odb
 
 # Clock report of the ECO's layout
 release-clock-report: $(RELEASE_DB)/6_final.odb
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(RELEASE_BUILD)/flow/db/6_final.odb CLOCK_LOGS=$(RELEASE_FLOW)/logs
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(FINAL_DB) CLOCK_LOGS=$(RELEASE_FLOW)/logs
