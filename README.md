@@ -129,8 +129,8 @@ Closed:
   (`eco/release.mk`, `eco/abort_order.tcl`) wires a NOR2 and an inverter
   of spare unit `lanes_15` and reroutes 5 nets with 0 markers. Sign-off
   (signoff-14) bars any added, removed, moved or resized cell and any
-  change to the base layers, clock tree, pins and M7 to M9 against release
-  1.2's database, and proves the final netlist's registers equal to a
+  change to the base layers, clock tree, pins, M8, M9 and their vias
+  against release 1.2's database, and proves the final netlist's registers equal to a
   netlist that takes `rce_core` from release 1.3's synthesis.
 - Setup at SS on release 1.2's layout: clean-2e5d133 missed it by 3.3 ps
   on `tap_tready` into the output unit's `tap_tdata` registers, whose
