@@ -278,8 +278,15 @@ beside the release run and the clock report: exit 0 in 1,587 s (26.5
 minutes, over the aim of 20 because of the runs beside it); bench 16 of 16,
 mutants and coverage through sign-off, ``make bench-lanes`` at LANES = 2
 and 8 (19,763 and 7,256 cycles), toggle coverage 92.5%, every planted flow
-fault caught. The later commits change only ``README.md``, ``doc/`` and
-``runs/``, which ``make test`` does not read.
+fault caught.
+
+Commit a4ac53f then moved the defaults that point the checks at the ECO's
+layout from the Makefile into ``eco/release.mk``, derived from
+``RELEASE_BUILD`` and ``RELEASE_SPARES`` with the same values; ``make
+check-spares`` in the clone at a4ac53f read the table of used spares and
+passed. CI of a4ac53f (run ci-a4ac53f), alone on the machine but for that
+check: exit 0 in 1,333 s (22.2 minutes), toggle coverage 92.5%. The later
+commits change only ``README.md``, ``doc/`` and ``runs/``.
 
 Release bars (run release-1.3)
 ------------------------------

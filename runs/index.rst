@@ -1103,3 +1103,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 0
      - 16,463
      - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - ci-a4ac53f
+     - a4ac53f
+     - CI from a clean clone with an empty home, after the release defaults moved into ``eco/release.mk``, alone on the machine but for a short spare check: 22.2 minutes (1,333 s), passed; toggle coverage 92.5%, ``make bench-lanes`` at LANES = 2 and 8 (19,763 and 7,256 cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_

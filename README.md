@@ -359,7 +359,8 @@ alone on the machine (run ci-e07c364), against an aim of 20, and one of
 commit 850687d 28.8 minutes beside the release run of release 1.2 and the
 clock report (run ci-850687d), and one of commit 723f15c 26.5 minutes
 beside the release run of release 1.3 and its clock report (run
-ci-723f15c).
+ci-723f15c), and one of commit a4ac53f 22.2 minutes with the machine
+otherwise idle but for a short spare check (run ci-a4ac53f).
 
 `make signoff` builds release 1.3's layout (`make release-layout`, in
 `eco/release.mk`): release 1.2's layout by the whole flow (placement repair
