@@ -79,15 +79,17 @@ signoff: release-layout
 	@(while sleep 30; do echo "$$(date +%s) $$(free -m | awk '/^Mem:/ {print $$3}')"; done) > $(SIGNOFF_LOGS)/memory.log & sampler=$$!; \
 	pids=""; \
 	$(foreach group,$(SIGNOFF_GROUPS),$(GROUP_TIME) $(MAKE) --no-print-directory $(SIGNOFF_TARGETS_$(group)) > $(SIGNOFF_LOGS)/$(group).log 2>&1 & pids="$$pids $(group):$$!"; ) \
-	status=0; \
+	status=0; failed=""; \
 	for entry in $$pids; do \
 	  group=$${entry%%:*}; wait $${entry#*:}; result=$$?; \
 	  if [ $$result -eq 0 ]; then echo "signoff: group $$group passed ($$(tail -1 $(SIGNOFF_LOGS)/$$group.log))"; \
-	  else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; fi; \
+	  else echo "signoff: group $$group failed, the end of $(SIGNOFF_LOGS)/$$group.log:"; tail -30 $(SIGNOFF_LOGS)/$$group.log; status=1; failed="$$failed $$group"; fi; \
 	done; \
 	kill $$sampler; \
 	echo "signoff: peak memory in use $$(sort -n -k2 $(SIGNOFF_LOGS)/memory.log | tail -1 | cut -d' ' -f2) MB"; \
-	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^ir-final\|^handoff" $(SIGNOFF_LOGS)/*.log; \
+	grep -h "^SIGNOFF \|^compare-timing:\|^netlist-checks:\|^check-upf\|^pin-map\|^check-spares\|^release-check\|^ir-final\|^handoff" $(SIGNOFF_LOGS)/*.log; \
+	if [ $$status -eq 0 ]; then echo "signoff: every group passed (a line '<target>: caught:' is the failure that a planted fault must give)"; \
+	else echo "signoff: FAIL, group$$failed failed"; fi; \
 	exit $$status
 
 signoff-run:

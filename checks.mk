@@ -99,12 +99,13 @@ define gate_run
 endef
 
 # Run one simulation on a planted fault, which must fail with the given message
+# A planted-fault target prints the failure that it expects after
+# "<target>: caught:", and its log keeps the whole output.
 define gate_fail_run
 	@mkdir -p $(CHECKS_DIR)/logs
-	@cd $(CHECKS_ROOT); stdbuf -oL $(VVP) -n $(1) +test=$(2) 2>&1 | tee $(3); \
-	if [ $${PIPESTATUS[0]} -eq 0 ]; then echo "$@: the simulation passed the planted fault"; exit 1; fi; \
-	if grep -q "$(4)" $(3); then echo "$@: the planted fault was caught"; \
-	else echo "$@: the simulation failed, but without '$(4)'"; exit 1; fi
+	@cd $(CHECKS_ROOT); if stdbuf -oL $(VVP) -n $(1) +test=$(2) > $(3) 2>&1; then tail -5 $(3); echo "$@: the simulation passed the planted fault"; exit 1; fi; \
+	if grep -q "$(4)" $(3); then grep -m1 "$(4)" $(3) | sed 's/^/$@: caught: /'; echo "$@: the planted fault was caught"; \
+	else tail -5 $(3); echo "$@: the simulation failed, but without '$(4)'"; exit 1; fi
 endef
 
 # Crossing check on the database and on the netlist
@@ -130,7 +131,7 @@ check-crossings-fail: $(CHECKS_DIR)/crossing/domains.txt $(CHECKS_DIR)/crossing/
 	      echo "check-crossings-fail: no failure '$$message' ($${source%%=*}), see $$log"; exit 1; \
 	    fi; \
 	  done; \
-	  grep "FAIL" $$log; \
+	  grep "FAIL" $$log | sed 's/^/check-crossings-fail: caught: /'; \
 	  echo "check-crossings-fail: both planted faults caught ($${source%%=*})"; \
 	done
 
@@ -211,7 +212,7 @@ check-upf-fail: $(abspath $(UPF_DATABASE))
 	  echo "check-upf-fail: the check passed the planted fault, see $$log"; exit 1; \
 	fi; \
 	if grep -q "check-upf: FAIL .*element u_domain_clock_gate of PD_SW" $$log; then \
-	  grep "check-upf: FAIL" $$log; \
+	  grep "check-upf: FAIL" $$log | sed 's/^/check-upf-fail: caught: /'; \
 	  echo "check-upf-fail: the planted fault was caught"; \
 	else \
 	  tail -5 $$log; \
@@ -234,7 +235,7 @@ pin-map-fail: $(CHECKS_DB)
 	@cd $(CHECKS_ROOT); if DATABASE=$(PIN_MAP_DIR)/faults.odb TABLE=$(PIN_MAP_DIR)/faults.rst $(CHECKS_OPENROAD) scripts/pin_map.tcl > $(PIN_MAP_DIR)/pin_map_fail.log 2>&1; then \
 	  echo "pin-map-fail: the moved and removed pins passed"; exit 1; \
 	elif grep -q "FAIL tap_tdata\[5\] is on the west edge" $(PIN_MAP_DIR)/pin_map_fail.log && grep -q "FAIL pwr_ack has no placed pin" $(PIN_MAP_DIR)/pin_map_fail.log; then \
-	  grep FAIL $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: both faults were caught"; \
+	  grep FAIL $(PIN_MAP_DIR)/pin_map_fail.log | sed 's/^/pin-map-fail: caught: /'; echo "pin-map-fail: both faults were caught"; \
 	else tail -5 $(PIN_MAP_DIR)/pin_map_fail.log; echo "pin-map-fail: the check failed, but not on both faults"; exit 1; fi
 
 # Spare cells of the final layout
@@ -266,7 +267,7 @@ check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault)
 	  if ! grep -q "check-spares: FAIL 1 $$message" $$log; then \
 	    tail -5 $$log; echo "check-spares-fail: the check failed, but not on the planted fault $$fault"; exit 1; \
 	  fi; \
-	  grep -A1 "check-spares: FAIL 1 " $$log; \
+	  grep -A1 "check-spares: FAIL 1 " $$log | sed 's/^/check-spares-fail: caught: /'; \
 	  echo "check-spares-fail: the planted fault $$fault was caught"; \
 	done
 

@@ -47,6 +47,27 @@ HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_MIN
 
 .PHONY: handoff handoff-views handoff-check handoff-check-views handoff-fail handoff-fail-cases handoff-clean
 
+# The views are made and read back by makes of handoff.mk alone, which would
+# otherwise take this file's defaults. Every setting that the calling make
+# may give (eco/release.mk names the ECO's database) is passed on.
+HANDOFF_SETTINGS = OPENROAD HANDOFF_PYTHON HANDOFF_DB HANDOFF_GDS HANDOFF_SPEF HANDOFF_UPF HANDOFF_SDC HANDOFF_IR_MAPS \
+  HANDOFF_JOBS HANDOFF_DIR HANDOFF_CASES HANDOFF_TIMING_TOLERANCE
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_MK) -j $(HANDOFF_JOBS) $(foreach setting,$(HANDOFF_SETTINGS),$(setting)='$($(setting))')
+
+# The manifest's first line names the database and its SHA-256. The calling
+# make checks that it names its own database: views of another database fail.
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/manifest.txt
+define handoff_manifest_head
+# umbrine_rce hand-off views, made from $(HANDOFF_DB) (sha256 $$(sha256sum $(HANDOFF_DB) | cut -d' ' -f1))
+endef
+define handoff_manifest_check
+if [ "$$(head -1 $(1))" = "$(handoff_manifest_head)" ]; then \
+  echo "handoff: the views are made from $(HANDOFF_DB) (sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-12))"; \
+else \
+  echo "handoff: FAIL $(1) begins '$$(head -1 $(1))', not the views of $(HANDOFF_DB) (sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-12)); make handoff-clean, then make handoff"; exit 1; \
+fi
+endef
+
 # Build the views, up to HANDOFF_JOBS sessions at a time
 handoff:
 	@for input in $(HANDOFF_INPUTS); do \
@@ -58,9 +79,10 @@ handoff:
 	@for view in $(HANDOFF_GDS) $(HANDOFF_SPEF); do \
 	  if [ $$view -ot $(HANDOFF_DB) ]; then echo "handoff: FAIL $$view is older than $(HANDOFF_DB) (make gds writes it again)"; exit 1; fi; \
 	done
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) -j $(HANDOFF_JOBS) handoff-views
+	$(HANDOFF_MAKE) handoff-views
+	@$(call handoff_manifest_check,$(HANDOFF_MANIFEST))
 
-handoff-views: $(HANDOFF_DIR)/manifest.txt
+handoff-views: $(HANDOFF_MANIFEST)
 
 # Copy the layout, parasitics, power intent and IR maps
 # The GDS is the flow's stream of the final DEF merged with the kit's cell
@@ -117,8 +139,8 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_lib,$(corner))))
 
 # Record the size and checksum of every view
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
-	@{ echo "# umbrine_rce hand-off views, made from $(HANDOFF_DB) (sha256 $$(sha256sum $(HANDOFF_DB) | cut -d' ' -f1))"; \
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEWS)
+	@{ echo "$(handoff_manifest_head)"; \
 	  echo "# bytes sha256 file"; \
 	  for view in $(patsubst $(HANDOFF_DIR)/%,%,$^); do \
 	    echo "$$(stat -c %s $(HANDOFF_DIR)/$$view) $$(sha256sum $(HANDOFF_DIR)/$$view | cut -d' ' -f1) $$view"; \
@@ -128,7 +150,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 
 # Read the views back
 handoff-check:
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) -j $(HANDOFF_JOBS) handoff-check-views
+	@$(call handoff_manifest_check,$(HANDOFF_MANIFEST))
+	$(HANDOFF_MAKE) handoff-check-views
 
 HANDOFF_CHECK_LOGS = netlist physical abstract gds
 handoff-check-views: $(foreach step,$(HANDOFF_CHECK_LOGS),$(HANDOFF_CHECK)/$(step).log)
@@ -178,7 +201,17 @@ $(HANDOFF_CHECK)/gds.log: $(HANDOFF_GDS_VIEW) $(HANDOFF_CHECK)/reference.tcl scr
 
 # Each check must catch its planted fault
 handoff-fail:
-	$(MAKE) --no-print-directory -f $(HANDOFF_MK) -j $(HANDOFF_JOBS) handoff-fail-cases
+	$(HANDOFF_MAKE) handoff-fail-cases
+	@mkdir -p $(HANDOFF_CASES)/manifest_other_database
+	@$(HANDOFF_PYTHON) tests/cases/handoff_faults.py manifest_other_database $(HANDOFF_MANIFEST) $(HANDOFF_CASES)/manifest_other_database/manifest.txt
+	@log=$(HANDOFF_CASES)/manifest_other_database.log; \
+	if ( $(call handoff_manifest_check,$(HANDOFF_CASES)/manifest_other_database/manifest.txt) ) > $$log 2>&1; then \
+	  echo "handoff-fail: manifest_other_database was not caught"; cat $$log; exit 1; \
+	elif grep -q "^handoff: FAIL .*not the views of $(HANDOFF_DB)" $$log; then \
+	  echo "handoff-fail: manifest_other_database caught: $$(grep -m1 '^handoff: FAIL' $$log)"; \
+	else \
+	  echo "handoff-fail: manifest_other_database stopped without the check's message"; tail -5 $$log; exit 1; \
+	fi
 
 # Arguments: case, damaged file, the view it is made from, the check that
 # must stop on it and the start of that check's message

@@ -104,7 +104,8 @@ ir-final-fail:
 	@mkdir -p $(IR_DIR)/fail
 	@cd $(IR_ROOT) && if $(IR_INPUTS) IR_REPORTS=$(IR_DIR)/fail ACTIVITY=$(IR_ROOT)/$(IR_FAULT_ACTIVITY) $(IR_OPENROAD) -threads $(IR_THREADS) -exit -no_init flow/scripts/ir_final.tcl > $(IR_DIR)/fail/ir_final.log 2>&1; then \
 	  echo "ir-final-fail: the analysis accepted $(IR_FAULT_ACTIVITY)"; exit 1; \
-	elif grep "flow: FAIL .*activity" $(IR_DIR)/fail/ir_final.log; then \
+	elif grep -q "flow: FAIL .*activity" $(IR_DIR)/fail/ir_final.log; then \
+	  grep "flow: FAIL .*activity" $(IR_DIR)/fail/ir_final.log | sed 's/^/ir-final-fail: caught: /'; \
 	  echo "ir-final-fail: the foreign activity was refused"; \
 	else \
 	  tail -5 $(IR_DIR)/fail/ir_final.log; echo "ir-final-fail: the analysis failed, but not on the activity"; exit 1; \

@@ -904,12 +904,12 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views from the final database into
-``build/handoff/``. The database is ``build/flow/db/6_final.odb`` unless
-``HANDOFF_DB`` names another, and ``make signoff`` names the ECO's
-(``build/release/flow/db/6_final.odb``) for release 1.3. It writes
-``manifest.txt`` with the size and SHA-256 of every view and of the database,
-and ``make handoff-check`` reads every view back and compares it with the
-database.
+``build/handoff/``. The database is release 1.3's, the ECO's
+``build/release/flow/db/6_final.odb``, unless ``HANDOFF_DB`` names another.
+It writes ``manifest.txt`` with the size and SHA-256 of every view and of the
+database, and ``make handoff-check`` reads every view back and compares it
+with the database. Both fail when the manifest names another database than
+the one of the make.
 
 .. list-table::
    :header-rows: 1

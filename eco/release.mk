@@ -120,7 +120,7 @@ release-check-spares-table: base-layout
 	if DATABASE=$(BASE_DB)/6_final.odb USED_SPARES=$(RELEASE_SPARES) $(OPENROAD) -threads 1 -exit -no_init scripts/check_spares.tcl > $$log 2>&1; then \
 	  echo "release-check-spares-table: the check passed release 1.2's layout with the used spares listed"; exit 1; \
 	elif grep -q "check-spares: FAIL [0-9]* faults on the used spares" $$log; then \
-	  grep -A1 "check-spares: FAIL [0-9]* faults on the used spares" $$log; echo "release-check-spares-table: the table on an unchanged layout was caught"; \
+	  grep -A1 "check-spares: FAIL [0-9]* faults on the used spares" $$log | sed 's/^/release-check-spares-table: caught: /'; echo "release-check-spares-table: the table on an unchanged layout was caught"; \
 	else tail -5 $$log; echo "release-check-spares-table: the check failed, but not on the used spares"; exit 1; fi
 
 # Picture of the ECO's layout for the README, with the used spares and the rerouted nets

@@ -167,6 +167,17 @@ def gds_wrong_size(source, target):
     layout.write(target)
 
 
+def manifest_other_database(source, target):
+    # Name the whole flow's database, with another checksum, as the views' source
+    lines = read(source).splitlines(keepends=True)
+    head = re.fullmatch(r"(# umbrine_rce hand-off views, made from )\S+ \(sha256 ([0-9a-f]{64})\)\n", lines[0])
+    if not head:
+        sys.exit("handoff-faults: the manifest has no header")
+    other = "".join("0123456789abcdef"[(int(digit, 16) + 1) % 16] for digit in head.group(2))
+    lines[0] = f"{head.group(1)}build/flow/db/6_final.odb (sha256 {other})\n"
+    write(target, "".join(lines))
+
+
 CASES = {
     "netlist_missing_instance": netlist_missing_instance,
     "physical_missing_instance": physical_missing_instance,
@@ -181,6 +192,7 @@ CASES = {
     "spef_missing_net": spef_missing_net,
     "gds_wrong_top": gds_wrong_top,
     "gds_wrong_size": gds_wrong_size,
+    "manifest_other_database": manifest_other_database,
 }
 
 

@@ -414,7 +414,12 @@ see it caught.
 those of release 1.0 are in `runs/release-1.0.rst`, those of release 1.1
 in `runs/clean-ea7d6ec.rst`, those of release 1.2 in
 `runs/rel-678cdf0.rst` and those of release 1.3 in
-`runs/eco2-2343445.rst`.
+`runs/eco2-2343445.rst`. The manifest's first line names the database
+that the views are made from, with its SHA-256. `make handoff` and `make
+handoff-check` fail when it names another database than the make's own
+(views that are newer than another database are not made again; `make
+handoff-clean` removes them), and `make handoff-fail` sees that check fail
+on a manifest that names another database.
 
 | View | File | Contents |
 |---|---|---|
