@@ -267,7 +267,7 @@ check-spares-fail: $(foreach fault,$(SPARE_FAULTS),$(CHECKS_DIR)/spares/$(fault)
 	  if ! grep -q "check-spares: FAIL 1 $$message" $$log; then \
 	    tail -5 $$log; echo "check-spares-fail: the check failed, but not on the planted fault $$fault"; exit 1; \
 	  fi; \
-	  grep -A1 "check-spares: FAIL 1 " $$log | sed 's/^/check-spares-fail: caught: /'; \
+	  grep -A1 --no-group-separator "check-spares: FAIL 1 " $$log | sed 's/^/check-spares-fail: caught: /'; \
 	  echo "check-spares-fail: the planted fault $$fault was caught"; \
 	done
 

@@ -1113,3 +1113,33 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      -
      -
      - `Release 1.3 layout, build eco2-2343445 <eco2-2343445.rst>`_
+   * - ci-af2fa3b
+     - af2fa3b
+     - CI from a clean clone with an empty home, beside the synthesis and placement stages of clean-1a7e123: 17.8 minutes (1,068 s), passed; toggle coverage 92.5%, ``make bench-lanes`` at LANES = 2 and 8 (19,763 and 7,256 cycles), ``check-upf-fail`` prints its caught line
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 from an empty build folder, build clean-1a7e123 <clean-1a7e123.rst>`_
+   * - clean-1a7e123
+     - 1a7e123
+     - ``make release-layout`` from an empty build folder, 245.0 minutes: release 1.2's layout by every stage (tree repair -73.8 ps, global route -50.6 ps, detailed route -31.7 ps and 0 markers, routed ECO 33 of 34 leaves to RVT and one round with 0 markers), then the metal-only ECO (2 spares, 5 nets, 0 markers); final func setup +4.0 ps, hold +8.1 ps; final databases equal to rel-678cdf0's (``0580a28ea00c``) and eco2-2343445's (``a21d4a9fc6ca``)
+     - +4.0 (flow)
+     - 0
+     - +8.1 ps
+     - 0
+     - 0
+     - 16,463
+     - `Release 1.3 from an empty build folder, build clean-1a7e123 <clean-1a7e123.rst>`_
+   * - signoff-15
+     - af2fa3b (clean-1a7e123's final database)
+     - ``make signoff JOBS=12`` in the same clone, rebuilding nothing of either layout: ``signoff run signoff/umbrine_rce_eco2.toml --record`` SIGNOFF PASS, 29 passed (frozen 10 of 10, goals 6 of 6, gatesim 24 of 24), figures as in signoff-14; own checks and views passed (views read ``a21d4a9fc6ca``, 13 of 13 planted view faults and the planted manifest caught)
+     - +2.9 (sign-off, worst of every mode and corner)
+     - 0
+     - +8.1 ps (sign-off, worst)
+     -
+     - 0
+     - 16,463
+     - `Release 1.3 from an empty build folder, build clean-1a7e123 <clean-1a7e123.rst>`_

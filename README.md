@@ -22,7 +22,13 @@ the controller sits on a switched supply.
 | 1.3 | 723f15c | eco2-2343445 (rel-678cdf0's final database and a metal-only ECO) | signoff-14 | release-1.3 | `runs/eco2-2343445.rst` |
 
 A release is named by its commit: check it out and run `make signoff` to
-rebuild its layout, views and sign-off.
+rebuild its layout, views and sign-off. For release 1.3 use commit af2fa3b
+or later: at 723f15c `make signoff` from an empty build folder stops in the
+hand-off views, whose makes took the whole flow's database, which that
+build does not make. From an empty build folder, `make release-layout` at
+1a7e123 and `make signoff` at af2fa3b in one clone gave release 1.2's and
+release 1.3's final databases again, byte for byte, and SIGNOFF PASS (build
+clean-1a7e123, run signoff-15, record `runs/clean-1a7e123.rst`).
 
 Release 1.1 adds spare cells for metal-only changes, the tree-stage and
 tie-cell fixes, early timing views for hold at the chip level, and a routed
@@ -37,9 +43,10 @@ rel-678cdf0: clean-2e5d133's stages up to the detailed route, from a clean
 clone of commit 2e5d133, and the routed ECO, fill, final stage and GDS made
 again at commit 678cdf0, whose routed ECO delays the clock leaves of early
 capture registers on input paths. Commit 850687d has the same flow files;
-a clean `make signoff` of it from an empty build folder was not run, and
-gives this layout only as far as the stages repeat (clean-ea7d6ec's
-stages up to the routed ECO printed the same figures as clean-e90ddf2's). The metal-only ECO that first made the frame TLAST change on
+a clean `make signoff` of it from an empty build folder was not run. Build
+clean-1a7e123 ran release 1.2's RTL through the same stage inputs (the
+copy that `eco/release.mk` makes) from an empty build folder and gave this
+layout byte for byte (final database SHA-256 `0580a28ea00c`). The metal-only ECO that first made the frame TLAST change on
 release 1.1's layout (`eco/eco.mk`, `eco/frame_tlast*`, `signoff/umbrine_rce_eco1.toml`, record
 `runs/eco1-653a25f.rst`) runs at commit 819e1ab. It carries the RTL before
 the mends, it is not a release, and later commits leave it out of the build
@@ -75,6 +82,19 @@ release 1.2 changed) gave SIGNOFF PASS with 29 checks passed, and
 release bars (SIGNOFF PASS, 30 passed). The own checks and the hand-off views passed. The
 record is `runs/eco2-2343445.rst`; release 1.2's figures are from build
 rel-678cdf0 (signoff-13, record `runs/rel-678cdf0.rst`).
+
+The same layout came again from an empty build folder: `make
+release-layout` at commit 1a7e123 ran every stage of release 1.2's layout
+and the metal-only ECO in 245.0 minutes, and its final databases' SHA-256
+(`0580a28ea00c` for release 1.2's, `a21d4a9fc6ca` for the ECO's) are
+those of rel-678cdf0 and eco2-2343445. `make signoff` in the same clone at
+commit af2fa3b rebuilt nothing of either layout, and its `signoff run
+--record` gave SIGNOFF PASS with 29 checks passed and the figures of
+signoff-14 (worst setup +2.9 ps and hold +8.1 ps over every mode and
+corner); the own checks and the
+hand-off views passed, and every view but the GDS and the SPEF, which
+carry their writing dates, has signoff-14's checksum (build
+clean-1a7e123, run signoff-15, record `runs/clean-1a7e123.rst`).
 
 Paths that touch `fakeram_256x128` are timed with its typical-only view and
 twice the cell derate (10%), and its power is what its Liberty and the
@@ -117,6 +137,16 @@ whose reasons come from sign-off reports (see the plan, RTL freeze), release
 and release 1.3 one more mend (see the plan, Release 1.3).
 
 Closed:
+- `make signoff` from an empty build folder runs through from commit
+  af2fa3b on (at 723f15c to 1a7e123 it stops in the hand-off views): the
+  makes of `handoff.mk` take the calling make's database and settings,
+  `make handoff` and `make handoff-check` fail when the manifest names
+  another database (`make handoff-fail` sees that check fail on a planted
+  manifest), the planted-fault targets print the failure that they expect
+  as `<target>: caught: <line>`, and the summary ends with the groups'
+  verdict. Build clean-1a7e123 and run signoff-15 (above) ran it from an
+  empty build folder: SIGNOFF PASS, 29 passed, and the own checks and
+  views passed.
 - Release 1.3 RTL: a beat that breaks a frame rule, accepted in the cycle
   before the datapath sees CTRL.ABORT or a power-down, raises FRAME_ERROR
   alone and leaves ABORTED as it was (`abort_raise` leaves out a cycle with
@@ -256,16 +286,13 @@ Open:
   that needs a new layout needs a shallower `tap_tready` cone or more
   budget first. The ingress's `sample_q` registers also sit 90 to 130 um
   from their `tone_tdata` pins in both layouts.
-- Release 1.3's layout does not come from one clean make: release 1.2's
-  stages are clean-2e5d133's and rel-678cdf0's (a clean `make signoff` of
-  850687d from an empty build folder was not run), and make kept them
-  because the copy that `eco/release.mk` makes has the same content. A
-  change to any flow script that release 1.2's stages read changes that
-  copy too and makes make rebuild release 1.2's layout from that stage,
-  which need not give the same layout.
-- The clean layout and sign-off of release 1.2 did not run in one piece:
-  the stages up to the detailed route are clean-2e5d133's (commit
-  2e5d133), the rest rel-678cdf0's (commit 678cdf0).
+- Release 1.3's layout rests on the flow scripts as they stand: a change
+  to any flow script that release 1.2's stages read changes the copy that
+  `eco/release.mk` makes and makes make rebuild release 1.2's layout from
+  that stage, which need not give the same layout. The layout and
+  sign-off from an empty build folder ran as two makes in one clone,
+  `make release-layout` at 1a7e123 and `make signoff` at af2fa3b (build
+  clean-1a7e123), not as one `make signoff` of one commit.
 - The routed ECO's leaf delay works around wrong worst slack figures of
   OpenSTA's incremental update after clock buffer swaps and a clock
   measurement (-989.5 and -1,550.0 ps); the cause was not found, and the
@@ -359,8 +386,10 @@ alone on the machine (run ci-e07c364), against an aim of 20, and one of
 commit 850687d 28.8 minutes beside the release run of release 1.2 and the
 clock report (run ci-850687d), and one of commit 723f15c 26.5 minutes
 beside the release run of release 1.3 and its clock report (run
-ci-723f15c), and one of commit a4ac53f 22.2 minutes with the machine
-otherwise idle but for a short spare check (run ci-a4ac53f).
+ci-723f15c), one of commit a4ac53f 22.2 minutes with the machine
+otherwise idle but for a short spare check (run ci-a4ac53f), and one of
+commit af2fa3b 17.8 minutes beside the synthesis and placement stages of
+clean-1a7e123 (run ci-af2fa3b).
 
 `make signoff` builds release 1.3's layout (`make release-layout`, in
 `eco/release.mk`): release 1.2's layout by the whole flow (placement repair
@@ -400,7 +429,11 @@ HOME, and writes the netlist's SHA-256 beside it (`1_synth.v.sha256`). With
 `JOBS=10 FLOW_THREADS=8 ROUTE_THREADS=14` on this 15-core machine, `make
 signoff` from an empty build took 174.2 minutes (run clean-ea7d6ec), of which
 the detailed route and the routed ECO, with its second round, took 86
-minutes.
+minutes. Release 1.3's layout from an empty build folder
+(`make release-layout`, build clean-1a7e123) took 245.0 minutes, and `make
+signoff JOBS=12` on it 97.4 minutes (run signoff-15). The summary of `make
+signoff` ends with `signoff: every group passed` or with the groups that
+failed.
 
 ## Hand-off views
 
