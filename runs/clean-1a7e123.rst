@@ -96,3 +96,5 @@ group) gives the worst setup endpoint ``u_core/u_output/tap_tdata[21]`` at
 The lines ``check-spares-fail: caught: --`` in the own group's log are
 ``grep``'s group separators; the commit after af2fa3b leaves them out
 (``--no-group-separator``), and only that target's printing changes.
+``make check-spares-fail`` at that commit (a6be0cd) in the same clone
+caught both planted faults and printed no separator.
