@@ -45,7 +45,8 @@ alone on the machine but for CI of af2fa3b in its first 18 minutes:
 * The ECO's final database's SHA-256 begins ``a21d4a9fc6ca``, that of
   eco2-2343445, the layout that signoff-14 signed off. The GDS streams
   (``af04fe7d6668`` for release 1.2's, ``6f7efa4b3e7a`` for the ECO's)
-  differ from earlier builds' in the dates that each stream writes.
+  have other checksums than earlier builds'. Each stream writes its dates
+  into its structures; the streams were not compared further.
 * ``eco/compare_masks.py``: 851,074 placed cells before and after, the same
   masters in the same places, 0 cell layouts changed; changed masks M1, M2,
   V1, V2, M3, V3, M4, V4 and M5.

@@ -92,8 +92,9 @@ commit af2fa3b rebuilt nothing of either layout, and its `signoff run
 --record` gave SIGNOFF PASS with 29 checks passed and the figures of
 signoff-14 (worst setup +2.9 ps and hold +8.1 ps over every mode and
 corner); the own checks and the
-hand-off views passed, and every view but the GDS and the SPEF, which
-carry their writing dates, has signoff-14's checksum (build
+hand-off views passed, and every view but the GDS and the SPEF has
+signoff-14's checksum; both of those carry their writing dates, and they
+were not compared further (build
 clean-1a7e123, run signoff-15, record `runs/clean-1a7e123.rst`).
 
 Paths that touch `fakeram_256x128` are timed with its typical-only view and
