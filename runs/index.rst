@@ -1143,3 +1143,13 @@ SRAMs (8 x 1,375.9 um2 of macro area by Liberty).
      - 0
      - 16,463
      - `Release 1.3 from an empty build folder, build clean-1a7e123 <clean-1a7e123.rst>`_
+   * - ci-61e8ca6
+     - 61e8ca6
+     - CI from a clean clone with an empty home, alone on the machine: 21.0 minutes (1,259 s), passed, over the aim of 20; toggle coverage 92.5%, ``make bench-lanes`` at LANES = 2 and 8 (19,763 and 7,256 cycles)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Release 1.3 from an empty build folder, build clean-1a7e123 <clean-1a7e123.rst>`_

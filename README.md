@@ -390,7 +390,8 @@ beside the release run of release 1.3 and its clock report (run
 ci-723f15c), one of commit a4ac53f 22.2 minutes with the machine
 otherwise idle but for a short spare check (run ci-a4ac53f), and one of
 commit af2fa3b 17.8 minutes beside the synthesis and placement stages of
-clean-1a7e123 (run ci-af2fa3b).
+clean-1a7e123 (run ci-af2fa3b), and one of commit 61e8ca6 21.0 minutes
+alone on the machine (run ci-61e8ca6), over the aim.
 
 `make signoff` builds release 1.3's layout (`make release-layout`, in
 `eco/release.mk`): release 1.2's layout by the whole flow (placement repair
